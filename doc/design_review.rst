@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported
+faults that they could show. Each row gives the failing case, its severity, the
+fix now in :doc:`specification` and :doc:`interface`, and the testbench run
+(``tb/crs_tb.sv``, by its ``+test`` name) or project run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Fixed 296-byte records of 37 eight-byte fields, each started on a new
+       beat, take 10 beats and give 59.2 bytes per cycle (80-byte records 53.3,
+       100-byte 50), since every padded bus byte is lost.
+     - high
+     - Each side's stream is packed. A beat holding the end of one batch and the
+       start of the next goes to both lanes, and the start byte travels in
+       ``bus_info``.
+     - ``workload`` (goal 63.0); ``scripts/rates.sh`` for 80 and 100 bytes
+   * - DR-2
+     - OCCURS 99 TIMES a group of three fields gives rows = 0, and OCCURS 512
+       TIMES one field loses 511 of 512 values.
+     - high
+     - One column per occurrence, a fixed column count, one-record chunks for
+       records of more than 256 values with the first column in the metadata,
+       and an all-null start.
+     - ``occurs`` (OCCURS 12, 300 and 512 values per record)
+   * - DR-3
+     - A count of 1 before OCCURS 0 TO 20 DEPENDING ON it let occurrences 2 and 3
+       issue before the count was known, from bytes of the next field.
+     - high
+     - The walker stalls every field whose offset or existence depends on an
+       unresolved count. Occurrences at or above the count are nulls without a
+       read.
+     - ``occurs`` (counts 0, 1, maximum, above maximum); the walker's 8-cycle
+       assertion
+   * - DR-4
+     - 32-byte records need a new record every 4 cycles per lane, but a freed
+       half was refilled about 7 cycles later, holding the strip to 46 bytes per
+       cycle.
+     - medium
+     - A half takes a batch of consecutive records of up to 512 bytes, and
+       credits return per free half. The rate for short records is stated.
+     - ``scripts/rates.sh`` (32-byte records)
+   * - DR-5
+     - A header word per chunk made 86 columns drain 173 words for 172 values,
+       capping the strip at 256/257 of its rate.
+     - medium
+     - Chunk metadata rides in ``link_user``, one link word per value.
+     - ``workload``; every run checks each chunk's metadata
+   * - DR-6
+     - With lane 2 walking an 8 KB record and its other half full, the framer
+       sent it the next batch because its empty slice showed ready, and the west
+       bus stalled for about 1,000 cycles. The same path let beats into a lane in
+       reset.
+     - medium
+     - A registered ``bus_credit`` per lane, low in reset. The framer starts a
+       batch only against a credit.
+     - ``rdw`` (8 KB records in one lane while the others run); ``reset_core``
+   * - DR-7
+     - A center of 40 x 120 um needed about 77% utilization for the staging
+       queues, registers and the slices of lanes 3 and 4 alone.
+     - high
+     - Center about 96 um, strip about 1,065 x 124 um, top estimate up to 25,000
+       cells.
+     - First placement of ``crs_top`` (``runs/``)
+   * - DR-8
+     - A descriptor written as two ring words on consecutive ``ring_clk``
+       cycles lost the second word, because the crossing takes the next word 2
+       to 3 cycles later and the ring has no ready.
+     - medium
+     - The stop holds one request and passes a request that arrives while one is
+       pending as busy. A descriptor is two 32-bit registers.
+     - ``ring`` (back-to-back requests, busy and retry)
+   * - DR-9
+     - After one write both toggles stood at 1. A core reset alone cleared the
+       core side, which then saw a new request and ran the write again. A ring
+       reset alone made the core run a stale word.
+     - high
+     - Each raw reset is also synchronized into the other domain, either reset
+       clears both sides of the crossing, and the stop answers with an error
+       while the core is in reset.
+     - ``reset_ring``, ``reset_core`` (after odd and even transfers, swept over
+       each cycle of a transfer)
+   * - DR-10
+     - LANES = 6 with lanes 0 to 3 west gave 32 bytes per cycle instead of 48;
+       LANES = 7 gave 48 instead of 56.
+     - medium
+     - Lanes 0 to ceil(LANES/2) - 1 are west, and the rotation alternates sides
+       in proportion.
+     - ``scripts/rates.sh`` (LANES = 6 and 7)
+   * - DR-11
+     - Dealing records to whichever lane was free first made each chunk's row
+       order depend on timing.
+     - medium
+     - A fixed rotation of batches, chunks that close at a batch end, and the
+       first record's sequence number in the chunk metadata.
+     - ``order`` (order rebuilt from the outputs alone)
+   * - DR-12
+     - A lane's SRAMs draw 22.5 mW in about 13,000 um², and a top mesh of that
+       density measured 1.6 to 1.9% of drop with feeds under the bumps, at SS.
+     - medium
+     - 0.5% to the partition and 2.5% to the top, judged at SS, with each rail's
+       bumps at a 50 um pitch.
+     - Sign-off's ``ir`` check at both levels (not yet run)
+   * - DR-13
+     - An 8 KB record arrives in 128 cycles but leaves on one bus in 256, and the
+       next record waits behind it, so the input rate falls to about 33 bytes per
+       cycle.
+     - medium
+     - None within the requirements: the two 256-bit buses and an SRAM-free top
+       are fixed. The specification states the rate curve.
+     - ``scripts/rates.sh`` (1 KB and 8 KB records)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR-1
+     - The lane sees ``link_ready`` a cycle late through its capture flop, so a
+       plain valid/ready link either repeats a word or loses it when the column
+       encoder stalls, or runs at half rate.
+     - high
+     - ``link_ready`` is permission for the next cycle. The lane sends only while
+       its captured ready is high, and the gatherer takes every valid word and
+       keeps room for those that can follow a fall of ready.
+     - ``backpressure`` (random ``col_tready``)
+   * - SR-2
+     - A response that waits for an idle ring cycle never leaves when a
+       controller keeps the ring full with retries.
+     - medium
+     - Passing traffic has priority, the response takes the first idle input
+       cycle, and the controller leaves one idle cycle in every 16 at each stop.
+     - ``ring`` (dense passing traffic)
+   * - SR-3
+     - Disabling lanes that still hold records of file A and loading file B's
+       program decodes A's records with B's layout, and the framer still holds
+       credits of the disabled lanes.
+     - high
+     - Stopping is a drain: the framer stops at a batch boundary and hands back
+       its credits with release batches, and program writes are refused until
+       the lane is idle with ENABLE low.
+     - ``ring`` (stop, drain and reprogram with records in flight)
+   * - SR-4
+     - A chunk of one value has one link word, too few to carry the metadata
+       spread over a chunk's first words.
+     - medium
+     - All chunk metadata is carried with the first word, in 67 flag bits.
+     - ``occurs`` (one-column layouts, one-record chunks)
+   * - SR-5
+     - A core reset while a ring request is in the core side clears both sides of
+       the crossing, and the controller waits forever for its answer.
+     - medium
+     - The stop keeps the request outside the state that a core reset clears and
+       answers it once with an error. An interrupted write may have taken effect.
+     - ``reset_core`` (core reset during a ring transfer)
+   * - SR-6
+     - Chunks of 256 and 1 values (a 257-field record), or 240, 240 and 20 (25
+       records of 20 fields), leave the drain of one chunk waiting for the other,
+       down to half a field per cycle.
+     - medium
+     - A batch's records, or a wide record's columns, are shared evenly over its
+       chunks. A loss up to the difference in chunk sizes remains at batch ends
+       and is stated with the rates.
+     - ``occurs`` (300 values per record); ``scripts/rates.sh``

@@ -1,0 +1,239 @@
+Coari-CRS specification
+=======================
+
+Coari-CRS is the copybook record shredder of the transaction-archive offload
+processor. It takes EBCDIC archive records from the host DMA block at up to 64
+bytes per cycle, splits each record into fields under a compiled layout program,
+converts every field to a 64-bit value with a null flag, and hands the values to
+the column encoder as columns. The chip carries two identical strips, one per
+PCIe Gen5 x16 host port. This page is the plan of one strip: its levels, data
+flow, clocks, floorplan and budgets. The ports, registers and protocols are
+specified in :doc:`interface`, and the plan's review is kept in
+:doc:`design_review`.
+
+Levels and units
+----------------
+
+The strip is the hardened top level ``crs_top``. It holds the center logic and
+``LANES`` copies of one hardened partition, ``crs_lane``. ``LANES`` is 8. The
+partition takes no parameter, so every copy is the same layout, and each copy
+reads its index from the static input ``lane_id``.
+
+==========  =========================  ==================================================
+Level       Unit                       Function
+==========  =========================  ==================================================
+crs_top     crs_framer                 Record boundaries, batches, rotation, packed side streams with a staging queue per side
+crs_top     crs_bus_slice              Register slice of a side bus at each lane tap, with the lane's credit and reset flops
+crs_top     crs_gatherer               One link word per lane per cycle into the lane's slot of the output beat
+crs_top     crs_ring_master            External ring stop on ring_clk, the clock-domain crossing, strip registers and the internal ring master
+crs_lane    crs_record_buffer          Bus capture, four 256x128 SRAMs as two halves of even and odd lines, record queue and credits
+crs_lane    crs_program_store          One 128x64 SRAM with one descriptor per field
+crs_lane    crs_field_walker           Field offsets and columns, one descriptor a cycle, with occurs and occurs-depending-on groups
+crs_lane    crs_extractor              Aligns a field of up to 16 bytes from a two-line window
+crs_lane    crs_decimal_converter      Zoned, packed, binary and character fields to 64 bits through a four-stage powers-of-ten array
+crs_lane    crs_column_writer          Two 256x64 SRAM chunks in ping-pong with null and error bitmaps in flops, and the link drain
+crs_lane    crs_ring_node              The lane's internal ring stop and its registers
+==========  =========================  ==================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``crs_sram_256x128``,
+``crs_sram_256x64``, ``crs_sram_128x64``, ``crs_clock_gate``, ``crs_sync`` and
+``crs_reset_sync``. Every macro is single-port with a registered read of one
+cycle.
+
+==================  ==============  =======  ======================================
+Macro               Size (um)       Per lane Use
+==================  ==============  =======  ======================================
+fakeram_256x128     16.72 x 84.0    4        Record buffer: ping even, ping odd, pong even, pong odd
+fakeram7_128x64     16.72 x 21.6    1        Program store
+fakeram_256x64      16.72 x 42.0    2        Column chunks in ping-pong
+==================  ==============  =======  ======================================
+
+Eight lanes hold 56 macros. The kit has no simulation model for
+fakeram7_128x64, and its models of the other two OR each write into the old word,
+so the project keeps its own models of all three in ``sim/macros/``.
+
+Data flow
+---------
+
+The framer accepts one 512-bit beat per cycle. It cuts records, groups
+consecutive records into batches of at most 512 bytes (or one longer record),
+and deals the batches to the lanes in a fixed rotation that alternates between
+the west and the east side. Because the rotation is fixed, the record order can
+be rebuilt from the lane outputs alone. Each side's bus is 256 bits wide, so the
+two buses together carry exactly the 64 bytes of an input beat. No bus byte can
+therefore be wasted, and each side's batches are packed into one continuous byte
+stream in which a batch may start at any byte. A beat that holds the end of one
+batch and the start of the next is delivered to both lanes. A staging queue of 8
+beats per side absorbs the difference between the input, which fills one side at
+64 bytes per cycle while a batch arrives, and the side bus, which drains at 32.
+
+A lane returns a credit on ``bus_credit`` for each free record buffer half, and
+the framer starts a batch only against a credit. A half holds 8 KB, so a record
+of up to 8,192 bytes fits, and one longer than 8,160 bytes starts at byte 0 of a
+bus beat. The lane walks a batch once it is complete, while the other half
+receives the next one. It returns the half's credit as soon as the walker has read
+the batch's last field, not when the columns have drained, so the round trip of
+the credit is hidden behind the walk of the other half.
+
+The walker issues one field per cycle. Its offset recurrence closes in one cycle.
+The pipeline after it is: record buffer read 1 cycle, extraction 1, conversion
+4, and the column writer's input queue. An occurs-depending-on count reaches the
+walker 8 cycles after its line read (see :doc:`interface`, "Count timing").
+
+The column writer fills one chunk SRAM while the other drains to the link at one
+word per cycle. A chunk closes when its planned records are written, and the
+records of a batch are shared evenly over its chunks. Drain and fill then take
+about the same time, and neither stalls the other. The gatherer places lane
+``k``'s word in slot ``k`` of the output beat.
+
+Throughput
+----------
+
+A lane retires one field per cycle, so at an 8-byte average field it takes 8
+bytes of record per cycle, and 8 lanes take 64. On the workload of fixed 296-byte
+records of 37 fields, each batch is one record. A lane then needs exactly 37 cycles
+a record, and the framer deals it a record every 37 cycles, so the design has
+no slack at any stage. The throughput goal of 63.0 bytes per cycle leaves 1.5%
+for start-up effects within the measurement window.
+
+The rate against the record length, for fixed records of 8-byte fields, is
+predicted as follows. The framer decides at most one record boundary per input
+beat, so a record shorter than 64 bytes costs a whole cycle. A record longer
+than 512 bytes fills one side's staging queue in 8 cycles and then streams in at
+the side bus rate of 32 bytes per cycle, because the next record, which would use
+the other bus, waits behind it in the input.
+
+====================  ==========================  ==========================================
+Record length         Predicted bytes per cycle   Limit
+====================  ==========================  ==========================================
+16 to 63              the record length           One record boundary per input beat
+64 to 512             64                          Full rate
+1,024                 42.7                        ``1024 / (8 + 512 / 32)``
+8,192                 33.0                        ``8192 / (8 + 7680 / 32)``
+====================  ==========================  ==========================================
+
+For a record of ``L`` bytes above 512 the rate is ``L / (8 + (L - 512) / 32)``.
+The measured rates are in ``runs/``. Records of RDW files have the same rates.
+A layout with occurs groups spends one extra cycle per group header, and an
+occurs-depending-on group waits for its count. When a batch's records do not
+divide evenly into chunks, the last chunk is smaller and the lane can lose up to
+the difference in chunk sizes at each batch end.
+
+Clocks and modes
+----------------
+
+==========  ==================  ==========  ==========  ================================================
+Clock       Source              func        shift       Domain
+==========  ==================  ==========  ==========  ================================================
+core_clk    port, north center  1.0 GHz     100 MHz     All of crs_lane, framer, buses, gatherer, core side of the ring master
+ring_clk    port, west edge     100 MHz     100 MHz     Ring side of the ring master
+==========  ==================  ==========  ==========  ================================================
+
+The clocks are asynchronous. There are two modes, ``func`` and ``shift``, with
+full scan and clock gating. Every flop is a scan flop except the first stages of
+the reset synchronizers, because ASAP7 scan flops have no asynchronous reset.
+Functional flops therefore use synchronous resets. Scan chains are separate per
+clock, so no lockup latch is needed. The clock gates are ICG cells whose test
+enable is ``scan_en``. ``scan_mode`` bypasses the reset synchronizers.
+
+The only clock-domain crossings are in ``crs_ring_master``: the
+request/acknowledge toggle handshake with held data, the two reset synchronizers
+and the two cross-domain reset synchronizers. The partition has no crossing.
+
+The core clock enters at the north center. Its trunk runs east and west along the
+strip with buffers only in the center and the channels, and drives each
+partition's clock pin on its inner edge. The SRAM clock pins hang on the register
+tree of their partition. The top tree is balanced against the insertion delay of
+the partition's timing view, so that skew between any two registers of the strip
+is at most 100 ps.
+
+Resets
+------
+
+Each reset must be held for 40 ns with both clocks running. The reset
+synchronizer into the ring domain takes up to 3 ``ring_clk`` cycles (30 ns) to
+show a reset, and the ring crossing must see both sides cleared before either is
+released. The core reset reaches the outer lanes 4 cycles after the center. 40
+ns covers both with one ring cycle of margin. :doc:`interface` gives what a
+reset of each domain alone does.
+
+Floorplan
+---------
+
+The strip lies between the host DMA block (north) and the column encoder
+(south). Its first estimate is 1,065 x 124 um. Lanes 0 to 3 stand west of the
+center logic and lanes 4 to 7 east of it, in one row, with 12 um channels between
+neighbours. The center is about 96 um wide. With each partition core about 112 um
+wide, the end lanes lie about 500 um from the center:
+``96 / 2 + 4 x 12 + 3.5 x 112 = 488`` um to the end lane's middle. The west copies
+are placed mirrored (MY), so every copy's inner edge faces the center. All signal
+and clock pins of the partition lie on that inner edge. The framer sits at the
+north of the center next to the record pins, the gatherer at the south next to
+the column pins, and the ring master between them. The ring ports are on the west
+edge and run over the west lanes to the center.
+
+Each bus slice, each reset pipeline flop and each repeater of the links, credits,
+ring and clock trunk stands in the channel next to the lane that it serves, or in
+the center for lanes 3 and 4, since no top cell can stand over a partition. The
+internal ring runs from the master through lanes 3, 2, 1 and 0, back to the
+center, through lanes 4 to 7, and back, with one flop per stop.
+
+Inside a partition the four record SRAMs stand in a row along the north edge as
+two facing pairs, the even pair and the odd pair, with a 10 um pin channel inside
+each pair. The write data halves and the read multiplexers sit in those
+channels. The two chunk SRAMs stand upright next to the inner edge with their pins
+toward the link pins, and the program store below the record row. The walker,
+extractor and converter fill the band south of the row, in data-flow order from
+the record row toward the chunk SRAMs. Each SRAM keeps room for about five hold
+buffers per input at its pins.
+
+The partition's macros cover 7,383 um² (4 x 1,404.5, 2 x 702.2 and 361.2). At an
+estimated 0.15 um² per cell, 25,000 cells cover 3,750 um², which at the 52%
+utilization target needs 7,200 um² of free core, so the core is about 13,000 to
+14,600 um². Partition utilization is the standard-cell area (taps included, fill
+excluded) over the core area less the macro footprints. The top's channels are at
+most 12 um wide.
+
+Routing layers are M1 to M5 in the partition and M1 to M7 at the top, whose buses
+and links run over the partitions on M6 and M7. The partition's supply grid is M1
+and M2 rails with M4 and M5 straps, pinned on M5. The top's grid is an M8 and M9
+mesh, joined to the partitions' M5 straps by stacked vias and to its own rows by
+M5 straps. It is fed from the bump array over the strip, each rail's bumps at a 50
+um pitch, and the sign-off feed points lie on the M9 straps under each bump.
+
+Budgets
+-------
+
+==========================  ========================================================================
+Item                        Budget
+==========================  ========================================================================
+Period                      1,000 ps at SS, 0.63 V, 100 C; 30 ps setup and 8 ps hold uncertainty; 5% OCV; hold also at FF
+SRAM read                   218 ps clock to output in the typical-only view, derated 10% to 240 ps, leaves about 650 ps of logic after setup and uncertainty
+Strip ports                 Input delay 400 ps on records, output delay 450 ps on columns, ring ports 5 ns
+Partition edge              A top path from its flop to a partition port crosses at most about 500 um of buffered M6 or M7 wire, about 250 ps
+Partition ports             Input and output delay 600 ps at the partition, leaving 370 ps inside it for the flop next to each pin
+Occurs-depending-on count   8 cycles from the count's line read to the first offset that uses it
+Skew                        100 ps between any two core_clk registers of the strip
+Static IR drop              3% of VDD per rail in all, at SS: 0.5% to the partition and 2.5% to the top
+SRAM power                  4 mW (256x128), 2.5 mW (256x64), 1.5 mW (128x64)
+Cells                       crs_lane about 25,000 and crs_top about 18,000 instances, corrected after the first synthesis
+Threshold voltage           SLVT at most 25% of the cells at each level; LVT unrestricted
+Throughput                  8 x LANES bytes of record per cycle on fixed layouts at an 8-byte average field, for records of up to 512 bytes
+==========================  ========================================================================
+
+The partition port budget follows from the partition edge. A top path leaves its
+flop about 50 ps after the clock, crosses at most 250 ps of wire and repeaters,
+and meets the partition pin before 350 ps. The partition's input delay of 600 ps
+leaves that path 250 ps of margin for clock skew between the levels and for
+detours. The same holds for outputs in the other direction.
+
+Verification
+------------
+
+The reference model (``model/crs_model.py``) follows :doc:`interface`, and
+generates the test inputs and expected outputs in ``tests/cases/``. The
+self-checking testbench ``tb/crs_tb.sv`` drives the strip at its ports, acts as
+the ring controller and compares every column slot's word stream with the model.
+Its runs, and the rates measured by ``scripts/rates.sh``, are listed in
+``runs/``. The partition is tested where it stands, inside the strip's
+testbench.
