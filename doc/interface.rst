@@ -290,7 +290,7 @@ record offset after the last field taken (0 at the record's start).
   and sets ``ERRORS.BOUNDS``. ``end`` still moves past it.
 * A group inside a group, an ``odo`` group whose ``depending_on`` names no count
   field taken before it in the record, a reserved kind, a length beyond the
-  kind's limit, a nonzero scale on CHAR, SBIN or UBIN, or a column at or above
+  kind's limit, a scale above 9, a nonzero scale on CHAR, SBIN or UBIN, or a column at or above
   ``COLUMNS`` set ``ERRORS.PROGRAM``. Such a field gives a null with the error
   flag, except that a column at or above ``COLUMNS`` writes nothing.
 
