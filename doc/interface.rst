@@ -355,6 +355,10 @@ soon as it is complete. ``C`` is ``COLUMNS`` and ``n`` the batch's record count.
   Its columns are shared as evenly as possible: the first ``C mod P`` chunks hold
   ``floor(C / P) + 1`` columns and the rest ``floor(C / P)``, in column order.
 
+With ``C`` above 256 the program must produce each record's columns in
+increasing order. A value for a column of a chunk that has already closed is
+dropped.
+
 A chunk's words leave column by column, and within a column record by record:
 ``cols * records`` words, each flagged as under `Word flags`_. A release batch
 gives no chunk. Chunks leave in batch order and, inside a batch, in record and
