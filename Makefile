@@ -1,0 +1,125 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+LEVEL ?= crs_lane
+.DEFAULT_GOAL := place
+PROJECT_DIR := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = $(PROJECT_DIR)/build
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+CONFIG = $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+TECH_DIR = $(BUILD)/tech/$(LEVEL)
+WORK = $(BUILD)/$(LEVEL)
+SYNTH_DIR = $(WORK)/synth
+RESULTS = $(WORK)/results/asap7/$(LEVEL)/flow
+FLOW_FILES = $(CONFIG) $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)
+
+-include $(TECH_DIR)/tech.mk
+
+# sources
+PACKAGE = rtl/common/crs_pkg.sv
+COMMON = $(PACKAGE) $(filter-out $(PACKAGE),$(wildcard rtl/common/*.sv))
+RTL_crs_lane = $(COMMON) $(wildcard rtl/lane/*.sv)
+LANE_RESULTS = $(BUILD)/crs_lane/results/asap7/crs_lane/flow
+LANE_VIEW = $(wildcard $(LANE_RESULTS)/crs_lane_slow.lib)
+RTL_crs_top = $(COMMON) $(wildcard rtl/top/*.sv) $(if $(LANE_VIEW),,$(wildcard rtl/lane/*.sv))
+CLOCKS_crs_lane = core_clk
+CLOCKS_crs_top = core_clk ring_clk
+SDC_crs_lane = $(PROJECT_DIR)/constraints/crs_lane.sdc
+SDC_crs_top = $(PROJECT_DIR)/constraints/crs_top.sdc
+RTL_FILES = $(RTL_$(LEVEL))
+
+# the placed lane as a hardened block of the top, or a black box before its views exist
+SYNTH_BLACKBOXES_crs_top = $(if $(LANE_VIEW),,crs_lane)
+SYNTH_BLACKBOXES = $(SYNTH_BLACKBOXES_$(LEVEL))
+BLOCK_VIEWS_crs_top = $(wildcard $(LANE_RESULTS)/crs_lane.lef $(LANE_RESULTS)/crs_lane_*.lib)
+BLOCK_VIEWS = $(BLOCK_VIEWS_$(LEVEL))
+
+ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
+ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
+write_def = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+.PHONY: tech synth floorplan place cts views equivalence floorplan-check floorplan-check-bad flow-checks-bad report picture clean
+
+# technology set-up
+tech: $(TECH_DIR)/tech.mk
+
+$(TECH_DIR)/tech.mk: $(PROJECT_DIR)/flow/tech/make_tech.tcl $(CONFIG)
+	$(ORFS_BASE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tech/make_tech.tcl TECH_OUT=$(TECH_DIR) RUN_LOG_NAME_STEM=tech
+
+# synthesis
+synth: $(SYNTH_DIR)/$(LEVEL).v
+
+$(SYNTH_DIR)/$(LEVEL).v: $(RTL_FILES) $(SDC_$(LEVEL)) $(PROJECT_DIR)/tools/synth.tcl $(TECH_DIR)/tech.mk $(BLOCK_VIEWS)
+	rm -f $@
+	$(run_synthesis)
+	test -s $@
+
+# floorplan, macros, taps, grid and scan swap
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/$(LEVEL).v $(SDC_$(LEVEL)) $(FLOW_FILES) $(BLOCK_VIEWS)
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	$(call write_def,2_floorplan)
+
+# placement, scan stitch and placement repair
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+	$(call write_def,3_place)
+
+# clock tree
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(call write_def,4_cts)
+
+# abstract and timing views, one corner a session
+views: $(RESULTS)/$(LEVEL).lef
+
+$(RESULTS)/$(LEVEL).lef: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/scripts/write_views.tcl
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+
+# equivalence of the last netlist of placement against the source
+EQUIVALENCE_DIR = $(WORK)/equivalence
+EQUIVALENCE_NETLIST = $(RESULTS)/3_place.v
+
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(run_equivalence)
+
+$(EQUIVALENCE_NETLIST): $(RESULTS)/3_place.odb
+	ODB_FILE=$(RESULTS)/3_place.odb VERILOG_FILE=$@ REMOVE_CELLS="TAPCELL*" \
+	$(ROUTER) -exit $(PROJECT_DIR)/flow/scripts/write_netlist.tcl
+
+# floorplan and scan targets on the placed layout
+CHECK = python3 $(PROJECT_DIR)/scripts/check_floorplan.py --lef $(TECH_LEF_FILES)
+
+floorplan-check: $(RESULTS)/3_place.odb
+	$(CHECK) --config $(CONFIG) --def $(RESULTS)/3_place.def
+
+floorplan-check-bad:
+	! $(CHECK) --config $(PROJECT_DIR)/flow/crs_lane/config.mk --def $(PROJECT_DIR)/tests/cases/crs_lane_bad_floorplan.def
+
+# the checks of global placement on a saved placement, once with a constraint that matches nothing
+flow-checks-bad:
+	! $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/checks_saved.tcl \
+	FLOW_SDC_FILE=$(PROJECT_DIR)/tests/cases/crs_lane_unmatched.sdc RUN_LOG_NAME_STEM=checks_bad
+
+# figures of a saved stage
+REPORT_STAGE ?= 3_place
+report:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/stage_report.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+# layout picture
+PICTURE_STAGE ?= 3_place
+picture:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/$(PICTURE_STAGE).def IMAGE_FILE=$(WORK)/$(PICTURE_STAGE).png \
+	LEF_FILES="$(TECH_LEF_FILES)" openroad -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
+
+clean:
+	rm -rf $(WORK) $(TECH_DIR)

@@ -1,0 +1,32 @@
+source /opt/signoff/sdc.tcl
+
+# core clock at the shift rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# the memories have a typical view only and take 10 %
+set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# scan shift on
+set_case_analysis 1 [get_ports scan_en]
+# reset synchronizer bypass on while shifting
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# lane bus, link, ring and scan
+# the top's shift budgets (40 % in, 45 % out) plus 500 ps of its wire to the lane
+set outside [at_mean_arrival core_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 4500 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

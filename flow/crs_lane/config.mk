@@ -1,0 +1,86 @@
+export DESIGN_NAME = crs_lane
+export DESIGN_NICKNAME = crs_lane
+export PLATFORM = asap7
+export FLOW_VARIANT = flow
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export WORK_HOME = $(PROJECT_DIR)/build/crs_lane
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+-include $(PROJECT_DIR)/build/tech/crs_lane/tech.mk
+
+# sources
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/crs_lane.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/crs_lane.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SCAN_FREE = 1
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export SLVT_CAP_PCT = 25
+MEMORIES = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# technology
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export LAYER_PARASITICS_FILE = $(TECH_LAYER_PARASITICS_FILE)
+export FASTROUTE_TCL = $(TECH_FASTROUTE_TCL)
+
+# floorplan
+# 84 x 1.728 um keeps a mirrored copy on the top's M3 to M7 tracks; 448 rows of 0.27 um, with
+# one row height above and below so that the rails stay inside the die; after the clock tree the
+# lane holds about 5,080 um2 of cells, so its free 10,170 um2 end near 52 %
+export DIE_AREA = 0 0 145.152 121.500
+export CORE_AREA = 0 0.270 145.152 121.230
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_ENABLE = scan_en
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PIN_PLAN = {left 0.00 0.48 bus_*} {left 0.48 0.70 ring_* core_* lane_id* scan_*} {left 0.70 1.00 link_*}
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export RECORD_PIN_CHANNEL = 10
+export MACRO_EDGE_CHANNEL = 40.9
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
+export MEMORY_PIN_ROOM = 2
+
+# taps and grid
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
+export PDN_PIN_LAYER = M5
+# the memories' M4 supply pins are the M4 straps: pdngen finds no via from the 18 nm M2 rails to
+# M4 straps over the rows (PDN-0110), and rails beside them lose their M5 stacks (PDN-0179)
+export PDN_STRAPS = {M5 0.12 0.072 5.4 0.3}
+export PDN_CONNECTS = {M1 M2} {M2 M5}
+export PDN_MACRO_CONNECTS = {fakeram* {M4 M5}}
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+export SCAN_CHAINS = {core_clk 4 0}
+export SCAN_ROW_PITCH = 2.16
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
+export PLACE_SETUP_MARGIN = 10
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+
+# clock tree
+export CTS_BUF_LIST = $(TECH_CTS_BUF_LIST)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export CTS_DETACH_MASTERS = fakeram*
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# views
+export ABSTRACT_SOURCE = 3_place

@@ -1,0 +1,14 @@
+# memory clock pins off the tree
+# the tree builder would give the memories a macro tree of their own, clocked well before the
+# flops; their clock pins are taken off here and hung on the register tree after it is built
+set block [ord::get_db_block]
+set ::memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match $::env(CTS_DETACH_MASTERS) [[$inst getMaster] getName]]} continue
+  set term [$inst findITerm clk]
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  lappend ::memory_clocks [list $inst [$net getName]]
+  $term disconnect
+}
+puts "cts: [llength $::memory_clocks] memory clock pins detached"

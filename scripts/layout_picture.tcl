@@ -1,0 +1,15 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# supply wires hidden
+# the display controls need the window, so the straps are taken out of this session instead
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+}
+
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}] $::env(IMAGE_FILE)
