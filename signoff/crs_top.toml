@@ -1,0 +1,45 @@
+include = "signoff/crs_top.limits.toml"
+design = "designs/crs_top.json"
+
+[files]
+synth = "build/crs_top/synth/crs_top.v"
+def = "build/crs_top/results/asap7/crs_top/flow/6_final.def"
+gds = "build/crs_top/results/asap7/crs_top/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crs_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crs_top_shift.sdc"]
+
+[[macro]]
+name = "crs_lane"
+lef = "build/crs_lane/results/asap7/crs_lane/flow/crs_lane.lef"
+gds = "build/crs_lane/results/asap7/crs_lane/flow/6_final.gds"
+lib = { slow = "build/crs_lane/results/asap7/crs_lane/flow/crs_lane_slow.lib", typical = "build/crs_lane/results/asap7/crs_lane/flow/crs_lane_typical.lib", fast = "build/crs_lane/results/asap7/crs_lane/flow/crs_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through the reset synchronizers"
