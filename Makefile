@@ -123,3 +123,17 @@ picture:
 
 clean:
 	rm -rf $(WORK) $(TECH_DIR)
+
+# checks of every landing
+.PHONY: ci bench unit-benches rates
+ci:
+	scripts/ci.sh
+
+bench:
+	scripts/run_bench.sh
+
+unit-benches:
+	scripts/unit_benches.sh
+
+rates:
+	scripts/rates.sh
