@@ -107,12 +107,27 @@ module crs_record_buffer
     end
   end
 
+  // a record that reaches past the end of its batch is dropped
+  logic [14:0] fill_end;
+  logic [14:0] beat_end;
+  logic [14:0] batch_bytes_end;
+  logic        cut;
+  logic [5:0]  kept_records;
+
   always_ff @(posedge core_clk) begin
     if (store_beat) begin
       fill_line <= beat_line + 8'd1;
       fill_records <= beat_records;
+      fill_end <= beat_end;
     end
   end
+
+
+  assign beat_end = (capture_first ? {10'd0, capture_info[INFO_START_BYTE +: 5]} : fill_end)
+                    + (rec0_valid ? {1'b0, rec0_length} : 15'd0) + (rec1_valid ? {1'b0, rec1_length} : 15'd0);
+  assign batch_bytes_end = {2'b00, beat_line, 5'd0} + {9'd0, capture_bytes};
+  assign cut = beat_end > batch_bytes_end;
+  assign kept_records = beat_records - {5'd0, cut};
 
   // per-half batch and record queue
   // Records after the first of a batch share its 512 bytes, so their lengths fit 9 bits; only
@@ -142,6 +157,8 @@ module crs_record_buffer
     always_ff @(posedge core_clk) begin
       if (!core_srst_n) begin
         half_state[h] <= HALF_FREE;
+      end else if (fill_here && capture_last && kept_records == 6'd0) begin
+        half_state[h] <= HALF_FREE;
       end else if (fill_here && capture_last) begin
         half_state[h] <= HALF_READY;
       end else if (fill_here && capture_first) begin
@@ -160,7 +177,7 @@ module crs_record_buffer
       end
       if (fill_here && capture_last) begin
         half_file_end[h] <= capture_info[INFO_FILE_END];
-        half_records[h] <= beat_records;
+        half_records[h] <= kept_records;
       end
       if (fill_here && capture_first) begin
         half_first_upper[h] <= rec0_length[13:9];
@@ -221,7 +238,7 @@ module crs_record_buffer
   logic [1:0] credits_back;
 
   assign send_credit = enable & (credits_owed != 2'd0);
-  assign credits_back = {1'b0, release_beat} + {1'b0, read_done};
+  assign credits_back = {1'b0, release_beat | (store_beat & capture_last & kept_records == 6'd0)} + {1'b0, read_done};
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
