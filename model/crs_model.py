@@ -351,11 +351,20 @@ def walk(record, program, columns):
     index = 0
     length = len(record)
 
+    # above 256 columns a record's chunks fill in column order, so a value for a chunk
+    # that a higher column has already closed is dropped
+    part_starts = [first_col for (_, _, first_col, _) in chunk_plan(1, columns)]
+    open_part = 0
+
     def put(column, word):
-        nonlocal errors
+        nonlocal errors, open_part
         if column >= columns:
             errors |= PROGRAM
             return
+        part = sum(1 for start in part_starts if start <= column) - 1
+        if part < open_part:
+            return
+        open_part = part
         values[column] = word
 
     def take(index, d, offset, column, group_error):
