@@ -15,9 +15,10 @@ Levels and units
 ----------------
 
 The strip is the hardened top level ``crs_top``. It holds the center logic and
-``LANES`` copies of one hardened partition, ``crs_lane``. ``LANES`` is 8. The
-partition takes no parameter, so every copy is the same layout, and each copy
-reads its index from the static input ``lane_id``.
+``LANES`` copies of one hardened partition, ``crs_lane``. ``LANES`` is 7 (see
+`Size and lane count`_). Lanes 0 to 3 stand west of the center and lanes 4 to 6
+east of it. The partition takes no parameter, so every copy is the same layout,
+and each copy reads its index from the static input ``lane_id``.
 
 ==========  =========================  ==================================================
 Level       Unit                       Function
@@ -48,7 +49,7 @@ fakeram7_128x64     16.72 x 21.6    1        Program store
 fakeram_256x64      16.72 x 42.0    2        Column chunks in ping-pong
 ==================  ==============  =======  ======================================
 
-Eight lanes hold 56 macros. The kit has no simulation model for
+Seven lanes hold 49 macros. The kit has no simulation model for
 fakeram7_128x64, and its models of the other two OR each write into the old word,
 so the project keeps its own models of all three in ``sim/macros/``.
 
@@ -63,9 +64,14 @@ be rebuilt from the lane outputs alone. Each side's bus is 256 bits wide, so the
 two buses together carry exactly the 64 bytes of an input beat. No bus byte can
 therefore be wasted, and each side's batches are packed into one continuous byte
 stream in which a batch may start at any byte. A beat that holds the end of one
-batch and the start of the next is delivered to both lanes. A staging queue of 8
+batch and the start of the next is delivered to both lanes. A staging queue of 16
 beats per side absorbs the difference between the input, which fills one side at
-64 bytes per cycle while a batch arrives, and the side bus, which drains at 32.
+64 bytes per cycle while a batch arrives, and the side bus, which drains at 32. A
+512-byte batch leaves 256 bytes (8 beats) in its side's queue as it ends, so a
+queue of 8 beats is exactly full at every batch end. Any cycle of latency then
+stalls the input, and a run of full batches fell to 46.5 bytes per cycle in the
+framer's unit testbench. 16 beats is the next size that the queue's byte
+addressing allows.
 
 A lane returns a credit on ``bus_credit`` for each free record buffer half, and
 the framer starts a batch only against a credit. A half holds 8 KB, so a record
@@ -86,15 +92,39 @@ records of a batch are shared evenly over its chunks. Drain and fill then take
 about the same time, and neither stalls the other. The gatherer places lane
 ``k``'s word in slot ``k`` of the output beat.
 
+Size and lane count
+-------------------
+
+The first synthesis counted 26,067 cells in ``crs_lane`` and 41,926 in the
+center logic of ``crs_top`` with 8 lanes and 8-beat staging queues, against the
+plan's 25,000 and 18,000. The center is larger than planned mainly because of
+its register storage: the two staging queues and the input skid (about 7,300
+registers in the framer), the bus slices (390 registers each) and the
+gatherer's five-word queue per lane (about 5,400 registers). The lane count was
+then set to the value within 6 to 8 that comes nearest the planned 218,000
+cells in all:
+
+=======  =======================  ============
+LANES    Cells at first synthesis  From 218,000
+=======  =======================  ============
+6        193,798                  -11%
+7        222,152                  +2%
+8        250,600                  +15%
+=======  =======================  ============
+
+With 16-beat staging queues the center has 49,222 cells at 7 lanes, and the strip
+231,700. The throughput falls in proportion to the lanes, to 56 bytes per cycle.
+
 Throughput
 ----------
 
 A lane retires one field per cycle, so at an 8-byte average field it takes 8
-bytes of record per cycle, and 8 lanes take 64. On the workload of fixed 296-byte
+bytes of record per cycle, and 7 lanes take 56. On the workload of fixed 296-byte
 records of 37 fields, each batch is one record. A lane then needs exactly 37 cycles
 a record, and the framer deals it a record every 37 cycles, so the design has
-no slack at any stage. The throughput goal of 63.0 bytes per cycle leaves 1.5%
-for start-up effects within the measurement window.
+no slack at any stage. The goal in the sign-off limits, 63.0 bytes per cycle,
+was set for 8 lanes and leaves 1.5% for start-up effects. In proportion, 7 lanes
+must reach 55.1.
 
 The rate against the record length, for fixed records of 8-byte fields, is
 predicted as follows. The framer decides at most one record boundary per input

@@ -171,8 +171,16 @@ class Batch:
     lane: int = 0
     index: int = 0
     errors: int = 0
+    segment: int = 0
     values: list = dc_field(default_factory=list)
     words: list = dc_field(default_factory=list)
+
+
+@dataclass
+class Stop:
+    records: int
+    beats: int
+    bytes: int
 
 
 @dataclass
@@ -181,18 +189,24 @@ class FileResult:
     batches: list
     errors: int
     tail: bytes = b''
+    stops: list = dc_field(default_factory=list)
 
 
-def frame(beats, mode, reclen):
+def frame(beats, mode, reclen, pauses=()):
+    """Frames one file; RUN falls after each pause (a count of beats taken) and rises again
+    once the strip has stopped."""
     errors = 0
     stream = bytearray()
+    beat_ends = []
     for beat in beats:
         run = kept_run(beat.keep)
         legal = beat.keep == ALL_KEEP if not beat.last else (run >= 1 and beat.keep == (1 << run) - 1)
         if not legal:
             errors |= KEEP
         stream += beat.data[:run]
+        beat_ends.append(len(stream))
     records = []
+    starts = []
     cut_length = 0
     position = 0
     total = len(stream)
@@ -200,6 +214,7 @@ def frame(beats, mode, reclen):
         assert MIN_RECORD <= reclen <= MAX_RECORD
         while position + reclen <= total:
             records.append(bytes(stream[position:position + reclen]))
+            starts.append(position)
             position += reclen
         if position < total:
             errors |= TRUNC
@@ -220,15 +235,42 @@ def frame(beats, mode, reclen):
                 cut_length = length
                 break
             records.append(bytes(stream[position:position + length]))
+            starts.append(position)
             position += length
-    batches = make_batches(records)
-    if batches and cut_length:
+
+    # a stop takes the record in progress to its end, and the open batch closes with it
+    stops = []
+    bounds = []
+    for pause in pauses:
+        cut = beat_ends[pause - 1]
+        count = sum(1 for start in starts if start < cut)
+        end = starts[count - 1] + len(records[count - 1]) if count else 0
+        assert count < len(records) and end <= total
+        if mode == MODE_RDW:
+            # a stop inside a descriptor word is left out: the record has not started yet
+            assert not any(start < cut < start + 4 for start in starts)
+        taken = pause
+        while beat_ends[taken - 1] < end:
+            taken += 1
+        stops.append(Stop(count, taken, beat_ends[taken - 1]))
+        bounds.append(count)
+    batches = []
+    first = 0
+    for segment, last in enumerate(bounds + [len(records)]):
+        part = make_batches(records[first:last])
+        for batch in part:
+            batch.segment = segment
+        if segment < len(bounds) and part:
+            part[-1].file_end = False
+        batches += part
+        first = last
+    if batches and cut_length and batches[-1].segment == len(bounds):
         # a batch that the cut record could not join closed before the file ended, so it
         # carries no file_end; the tests keep such batches open
         used = sum(len(r) for r in batches[-1].records)
         if used + cut_length > BATCH_BYTES:
             batches[-1].file_end = False
-    return FileResult(records, batches, errors, bytes(stream[position:]))
+    return FileResult(records, batches, errors, bytes(stream[position:]), stops)
 
 
 def make_batches(records):
@@ -516,7 +558,7 @@ class LaneState:
 
 
 class Strip:
-    def __init__(self, lanes=8):
+    def __init__(self, lanes):
         self.lanes = lanes
         self.order = rotation(lanes)
         self.reset()
@@ -530,8 +572,8 @@ class Strip:
     def release(self, count=1):
         self.batch += count
 
-    def run_file(self, beats, mode, reclen, program):
-        result = frame(beats, mode, reclen)
+    def run_file(self, beats, mode, reclen, program, pauses=()):
+        result = frame(beats, mode, reclen, pauses)
         for batch in result.batches:
             batch.first_seq = self.seq
             batch.index = self.batch

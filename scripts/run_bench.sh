@@ -2,15 +2,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 jobs=${BENCH_JOBS:-4}
-# two runs at a time on two simulation threads each keeps to four cores
-parallel=${BENCH_PARALLEL:-2}
+# four single-threaded runs at a time keep to four cores
+parallel=${BENCH_PARALLEL:-4}
 tests=${BENCH_TESTS:-"workload rdw occurs decimal errors backpressure order ring reset_core reset_ring reset_both sweep"}
 mkdir -p "$build"
 
-if ! verilator --binary --timing -Wno-fatal -O3 -CFLAGS -O2 --threads 2 --top-module crs_tb \
-    -f tb/crs_tb.f --Mdir "$build/obj" -o crs_tb -j "$jobs" >"$build/build.log" 2>&1; then
+if ! verilator --binary --timing -Wno-fatal --output-split-cfuncs 1000 --top-module crs_tb \
+    -f tb/crs_tb.f --Mdir "$build/obj" -o crs_tb -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    >"$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "bench build failed (log in $build/build.log)"
   echo "0 passed, 1 failed"

@@ -1,3 +1,4 @@
+name = "crs_lane"
 include = "signoff/crs_lane.limits.toml"
 design = "designs/crs_lane.json"
 
@@ -16,10 +17,19 @@ sdc = ["constraints/crs_lane_shift.sdc"]
 
 # partition port budgets, from the partition-edge budget of the specification
 [[timing.port]]
-name = ["bus_*", "link_*", "ring_*", "lane_id*", "scan_*"]
+name = ["bus_*", "link_*", "ring_*", "lane_id*", "scan_*", "core_srst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# shift, the top's shift budgets (40 % in, 45 % out of 10 ns) plus 0.5 ns of its wire to the lane
+[[timing.port]]
+name = ["bus_*", "link_*", "ring_*", "lane_id*", "scan_*", "core_srst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -57,7 +57,7 @@ module crs_rates_tb #(
     .scan_out       (scan_out)
   );
 
-  logic [31:0] head [32];
+  logic [31:0] head [64];
   logic [511:0] pool [POOL_MAX];
   logic [111:0] beat_list [BEAT_MAX];
   logic [63:0] prog_list [PROG_MAX];
@@ -214,12 +214,21 @@ module crs_rates_tb #(
     while ((in_active || words < longint'(file_field(14))) && cycle < 4000000)
       @(posedge core_clk);
     repeat (100) @(posedge core_clk);
-    figure = 64.0 * (window_end - window_start) / real'(cycle_end - cycle_start);
-    if (words != longint'(file_field(14)) || tlasts != 1)
+    if (words != longint'(file_field(14)) || tlasts != 1) begin
       $display("RATES FAIL: %0d of %0d words, %0d file ends", words, file_field(14), tlasts);
-    else if (errors != 0)
+      errors++;
+    end
+    if (errors != 0)
       $display("RATES FAIL: %0d errors", errors);
-    $display("FIGURE bytes_per_cycle %0.2f", figure);
+    if (cycle_end > cycle_start) begin
+      figure = 64.0 * (window_end - window_start) / real'(cycle_end - cycle_start);
+      $display("FIGURE bytes_per_cycle %0.2f", figure);
+    end else begin
+      $display("RATES FAIL: no measuring window");
+      errors++;
+    end
+    if (errors == 0)
+      $display("RATES PASS");
     $finish;
   end
 

@@ -2,7 +2,8 @@
 
 module crs_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = 7;
+  localparam int WEST = (LANES + 1) / 2;
   localparam int SLOTS = 8;
   localparam int USER_W = 67;
 
@@ -55,8 +56,14 @@ module crs_tb;
   localparam int F_BYTES = 13;
   localparam int F_WORDS = 14;
   localparam int F_FIRST_SEQ = 15;
+  localparam int F_PAUSE = 16;
+  localparam int F_STOP_BEATS = 17;
+  localparam int F_FLAGS = 18;
+  localparam int FILE_WORDS = 19;
+  localparam int FLAG_CONTINUES = 1;
+  localparam int FLAG_DISABLE = 2;
 
-  localparam int HEAD_MAX = 16 + 16 * 64;
+  localparam int HEAD_MAX = 16 + FILE_WORDS * 64;
   localparam int POOL_MAX = 4096;
   localparam int BEAT_MAX = 2048;
   localparam int BATCH_MAX = 4096;
@@ -141,8 +148,20 @@ module crs_tb;
   longint ring_cycle = 0;
   longint last_progress = 0;
 
-  int rotation [LANES] = '{0, 4, 1, 5, 2, 6, 3, 7};
-  int rotation_slot [LANES] = '{0, 2, 4, 6, 1, 3, 5, 7};
+  // rotation position to lane, and lane to position: west and east lanes in turn
+  int rotation [LANES];
+  int rotation_slot [LANES];
+
+  function automatic void make_rotation();
+    int position = 0;
+    for (int index = 0; index < WEST; index++) begin
+      rotation[position++] = index;
+      if (WEST + index < LANES)
+        rotation[position++] = WEST + index;
+    end
+    for (int p = 0; p < LANES; p++)
+      rotation_slot[rotation[p]] = p;
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -153,7 +172,7 @@ module crs_tb;
   endfunction
 
   function automatic int file_field(int file, int index);
-    return int'(head[16 + 16 * file + index]);
+    return int'(head[16 + FILE_WORDS * file + index]);
   endfunction
 
   // clocks
@@ -195,6 +214,9 @@ module crs_tb;
   longint figure_cycle_start = 0;
   longint figure_cycle_end = 0;
   bit run_allowed = 1'b0;
+  int in_pause_at = -1;
+  int stop_limit = -1;
+  longint stop_cycle = 0;
   longint run_clear_cycle = -1;
 
   // output expectations
@@ -426,7 +448,9 @@ module crs_tb;
       logic [7:0] keep = col_tkeep[8 * k +: 8];
       logic [USER_W-1:0] user = col_tuser[USER_W * k +: USER_W];
       logic [63:0] data = col_tdata[64 * k +: 64];
-      if (keep == 8'hFF) begin
+      if (keep == 8'hFF && k >= LANES) begin
+        fail($sformatf("slot %0d holds a word, with %0d lanes (user %h data %h)", k, LANES, user, data));
+      end else if (keep == 8'hFF) begin
         file_end |= user[U_FILE_END];
         check_word(k, user, data);
         last_progress = cycle;
@@ -497,6 +521,16 @@ module crs_tb;
     taken = rec_tvalid && rec_tready && !core_dead;
     if (taken) begin
       in_beats_taken++;
+      if (stop_limit >= 0 && in_beats_taken == stop_limit)
+        stop_cycle = cycle;
+      // The input skid can take one beat past the record in progress before the framer has
+      // seen that record end, so one such beat is allowed and printed.
+      if (stop_limit >= 0 && in_beats_taken == stop_limit + 1)
+        $display("note: beat %0d taken at cycle %0d after RUN fell; the record in progress ended in beat %0d, taken at cycle %0d",
+                 in_beats_taken, cycle, stop_limit, stop_cycle);
+      if (stop_limit >= 0 && in_beats_taken > stop_limit + 1)
+        fail($sformatf("beat %0d taken after RUN fell, and the record in progress ends in beat %0d",
+                       in_beats_taken, stop_limit));
       in_bytes_taken += low_run(rec_tkeep);
       last_progress = cycle;
       if (in_beats_taken == figure_beat_start)
@@ -518,7 +552,9 @@ module crs_tb;
     if (!in_active) begin
       rec_tvalid <= 1'b0;
     end else if (taken || !rec_tvalid) begin
-      if (in_gap > 0) begin
+      if (in_pause_at >= 0 && in_beats_taken >= in_pause_at) begin
+        rec_tvalid <= 1'b0;
+      end else if (in_gap > 0) begin
         in_gap--;
         rec_tvalid <= 1'b0;
       end else begin
@@ -550,6 +586,8 @@ module crs_tb;
     in_bytes_taken = 0;
     in_offset = 0;
     in_gap = file_field(file, F_BEATS) > 0 ? entry_gap(in_entry) : 0;
+    in_pause_at = file_field(file, F_PAUSE);
+    stop_limit = -1;
     in_active = file_field(file, F_BEATS) > 0;
   endtask
 
@@ -581,6 +619,7 @@ module crs_tb;
   int busy_seen = 0;
   int passed_seen = 0;
   bit ring_send_hold = 1'b0;
+  bit rq_serial [16];
 
   function automatic logic [63:0] ring_message(int kind, bit write, int hop, int tag, int unit,
                                                int status, int reserved, int address,
@@ -699,7 +738,8 @@ module crs_tb;
     sent_message[1] = sent_message[0];
     sent_tag[1] = sent_tag[0];
 
-    if (tx_message.size() > 0 && run_valid < 15 && !ring_send_hold
+    // a queued access goes out in the cycle its predecessor's answer arrives
+    if (tx_message.size() > 0 && run_valid < 15 && !ring_send_hold && !serial_wait()
         && (ring_rst_n && (ring_high == 1 || !ring_dead))) begin
       logic [63:0] message;
       int tag;
@@ -725,8 +765,17 @@ module crs_tb;
     end
   end
 
+  function automatic bit serial_wait();
+    if (tx_tag[0] < 0 || !rq_serial[tx_tag[0]])
+      return 1'b0;
+    for (int t = 0; t < 16; t++)
+      if (rq_state[t] == Q_SENT || rq_state[t] == Q_TAKEN)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic ring_post(bit write, int unit, int address, logic [31:0] data, output int tag,
-                           input int hop = 0);
+                           input int hop = 0, input bit serial = 1'b0);
     int tries = 0;
     // tags rotate, and a lost tag rests a while so that a late answer cannot pass for a new one
     forever begin
@@ -743,6 +792,7 @@ module crs_tb;
       end
     end
     rq_message[tag] = ring_message(0, write, hop, tag, unit, 0, 0, address, data);
+    rq_serial[tag] = serial;
     rq_state[tag] = Q_QUEUED;
     rq_answers[tag] = 0;
     rq_busy[tag] = 0;
@@ -805,9 +855,10 @@ module crs_tb;
     reg_access(1'b1, unit, address, data, expected_status, ignored, what);
   endtask
 
+  // the data field of a read request is ignored, so it carries noise
   task automatic reg_read(int unit, int address, output logic [31:0] data, input int expected_status = ST_DONE,
                           input string what = "");
-    reg_access(1'b0, unit, address, 32'h0, expected_status, data, what);
+    reg_access(1'b0, unit, address, $urandom, expected_status, data, what);
   endtask
 
   task automatic reg_expect(int unit, int address, logic [31:0] expected, logic [31:0] mask = '1,
@@ -817,6 +868,74 @@ module crs_tb;
     if ((data & mask) !== (expected & mask))
       fail($sformatf("%s: unit %0d register %h reads %h, expected %h (mask %h)", what, unit, address,
                      data, expected, mask));
+  endtask
+
+  // accesses whose answers nothing waits for are queued and sent back to back
+  bit pq_write [$];
+  int pq_unit [$];
+  int pq_address [$];
+  logic [31:0] pq_data [$];
+  int pq_status [$];
+  bit pq_check [$];
+  logic [31:0] pq_mask [$];
+  string pq_what [$];
+
+  function automatic void queue_access(bit write, int unit, int address, logic [31:0] data, int status,
+                                       bit check, logic [31:0] mask, string what);
+    pq_write.push_back(write);
+    pq_unit.push_back(unit);
+    pq_address.push_back(address);
+    pq_data.push_back(data);
+    pq_status.push_back(status);
+    pq_check.push_back(check);
+    pq_mask.push_back(mask);
+    pq_what.push_back(what);
+  endfunction
+
+  function automatic void queue_write(int unit, int address, logic [31:0] data, string what);
+    queue_access(1'b1, unit, address, data, ST_DONE, 1'b0, '0, what);
+  endfunction
+
+  function automatic void queue_expect(int unit, int address, logic [31:0] expected, logic [31:0] mask,
+                                       string what);
+    queue_access(1'b0, unit, address, expected, ST_DONE, 1'b1, mask, what);
+  endfunction
+
+  task automatic send_queue();
+    int tags [$];
+    int index [$];
+    int next = 0;
+    while (next < pq_unit.size() || tags.size() > 0) begin
+      while (next < pq_unit.size() && tags.size() < 4) begin
+        int tag;
+        ring_post(pq_write[next], pq_unit[next], pq_address[next], pq_write[next] ? pq_data[next] : $urandom,
+                  tag, 0, 1'b1);
+        tags.push_back(tag);
+        index.push_back(next);
+        next++;
+      end
+      begin
+        int tag = tags.pop_front();
+        int i = index.pop_front();
+        int status;
+        logic [31:0] data;
+        ring_wait(tag, status, data);
+        if (!status_ok(status, pq_status[i]))
+          fail($sformatf("%s: %s unit %0d address %h: status %0d, expected %0d", pq_what[i],
+                         pq_write[i] ? "write" : "read", pq_unit[i], pq_address[i], status, pq_status[i]));
+        else if (pq_check[i] && (data & pq_mask[i]) !== (pq_data[i] & pq_mask[i]))
+          fail($sformatf("%s: unit %0d register %h reads %h, expected %h (mask %h)", pq_what[i], pq_unit[i],
+                         pq_address[i], data, pq_data[i], pq_mask[i]));
+      end
+    end
+    pq_write.delete();
+    pq_unit.delete();
+    pq_address.delete();
+    pq_data.delete();
+    pq_status.delete();
+    pq_check.delete();
+    pq_mask.delete();
+    pq_what.delete();
   endtask
 
   // strip control
@@ -842,7 +961,9 @@ module crs_tb;
     strip_reclen = 0;
     strip_run = 1'b0;
     expect_records = 0;
-    rotation_known = 1'b0;
+    // dealing starts over at batch 0 after a core reset
+    rotation_known = 1'b1;
+    rotation_position = 0;
   endtask
 
   task automatic write_run(bit run, int mode);
@@ -893,18 +1014,18 @@ module crs_tb;
     for (int i = 0; i < fields; i++) begin
       logic [63:0] descriptor = prog_list[start + i];
       if (!shadow_valid[lane][i] || shadow[lane][i] !== descriptor) begin
-        reg_write(lane + 1, 2 * i, descriptor[31:0], ST_DONE, "program low half");
-        reg_write(lane + 1, 2 * i + 1, descriptor[63:32], ST_DONE, "program high half");
+        queue_write(lane + 1, 2 * i, descriptor[31:0], "program low half");
+        queue_write(lane + 1, 2 * i + 1, descriptor[63:32], "program high half");
         shadow[lane][i] = descriptor;
         shadow_valid[lane][i] = 1'b1;
       end
     end
     if (lane_fields[lane] != fields) begin
-      reg_write(lane + 1, L_FIELDS, fields, ST_DONE, "FIELDS");
+      queue_write(lane + 1, L_FIELDS, fields, "FIELDS");
       lane_fields[lane] = fields;
     end
     if (lane_columns[lane] != file_field(file, F_COLUMNS)) begin
-      reg_write(lane + 1, L_COLUMNS, file_field(file, F_COLUMNS), ST_DONE, "COLUMNS");
+      queue_write(lane + 1, L_COLUMNS, file_field(file, F_COLUMNS), "COLUMNS");
       lane_columns[lane] = file_field(file, F_COLUMNS);
     end
   endtask
@@ -938,18 +1059,20 @@ module crs_tb;
     if (!lanes_ok) begin
       for (int k = 0; k < LANES; k++) begin
         if (lane_enabled[k]) begin
-          reg_write(k + 1, L_CONTROL, 0, ST_DONE, "clear ENABLE");
+          queue_write(k + 1, L_CONTROL, 0, "clear ENABLE");
           lane_enabled[k] = 1'b0;
         end
       end
+      send_queue();
       for (int k = 0; k < LANES; k++)
         wait_lane_idle(k, "lane idle before programming");
       for (int k = 0; k < LANES; k++)
         program_lane(k, file);
       for (int k = 0; k < LANES; k++) begin
-        reg_write(k + 1, L_CONTROL, 1, ST_DONE, "set ENABLE");
+        queue_write(k + 1, L_CONTROL, 1, "set ENABLE");
         lane_enabled[k] = 1'b1;
       end
+      send_queue();
     end
     if (strip_mode != mode) begin
       reg_write(0, R_CONTROL, mode << 1, ST_DONE, "MODE");
@@ -1022,32 +1145,109 @@ module crs_tb;
   // lanes: 0 none, 1 every lane, 2 only the lanes that should hold errors
   task automatic check_registers(int file, string what, int lanes = 1);
     int strip_errors = file_field(file, F_STRIP_ERRORS);
-    reg_expect(0, R_ERRORS, strip_errors, 32'h7, {what, ": strip ERRORS"});
+    queue_expect(0, R_ERRORS, strip_errors, 32'h7, {what, ": strip ERRORS"});
     if (strip_errors != 0) begin
-      reg_write(0, R_ERRORS, strip_errors, ST_DONE, {what, ": clear strip ERRORS"});
-      reg_expect(0, R_ERRORS, 0, 32'h7, {what, ": strip ERRORS after clearing"});
+      queue_write(0, R_ERRORS, strip_errors, {what, ": clear strip ERRORS"});
+      queue_expect(0, R_ERRORS, 0, 32'h7, {what, ": strip ERRORS after clearing"});
     end
-    reg_expect(0, R_RECORDS, expect_records[31:0], '1, {what, ": strip RECORDS"});
+    queue_expect(0, R_RECORDS, expect_records[31:0], '1, {what, ": strip RECORDS"});
     for (int k = 0; k < LANES && lanes != 0; k++) begin
       if (lanes == 2 && expect_lane_errors[k] == 0)
         continue;
-      reg_expect(k + 1, L_ERRORS, expect_lane_errors[k], 32'h3F, $sformatf("%s: lane %0d ERRORS", what, k));
+      queue_expect(k + 1, L_ERRORS, expect_lane_errors[k], 32'h3F, $sformatf("%s: lane %0d ERRORS", what, k));
       if (expect_lane_errors[k] != 0) begin
-        reg_write(k + 1, L_ERRORS, expect_lane_errors[k], ST_DONE, {what, ": clear lane ERRORS"});
+        queue_write(k + 1, L_ERRORS, expect_lane_errors[k], {what, ": clear lane ERRORS"});
         expect_lane_errors[k] = 0;
       end
       if (lanes == 1)
-        reg_expect(k + 1, L_RECORDS, expect_lane_records[k], '1, $sformatf("%s: lane %0d RECORDS", what, k));
+        queue_expect(k + 1, L_RECORDS, expect_lane_records[k], '1, $sformatf("%s: lane %0d RECORDS", what, k));
     end
+    send_queue();
+  endtask
+
+  // RUN falls inside a file: the input holds at the pause, so that the framer stops at a known
+  // record, and then offers beats again while the framer finishes the record in progress
+  task automatic stop_in_file(int part, string what);
+    int pause = file_field(part, F_PAUSE);
+    int limit = file_field(part, F_STOP_BEATS);
+    longint start = cycle;
+    while (in_active && in_beats_taken < pause && cycle - start < 100000)
+      @(posedge core_clk);
+    if (in_beats_taken != pause) begin
+      fail($sformatf("%s: input stalled at beat %0d before the pause at %0d", what, in_beats_taken, pause));
+      hung = 1'b1;
+      return;
+    end
+    repeat (100) @(posedge core_clk);
+    stop_limit = limit;
+    reg_write(0, R_CONTROL, strip_mode << 1, ST_DONE, {what, ": clear RUN inside a file"});
+    strip_run = 1'b0;
+    repeat (8) @(posedge core_clk);
+    in_pause_at = -1;
+    start = cycle;
+    while (in_beats_taken < limit && cycle - start < 2000)
+      @(posedge core_clk);
+    if (in_beats_taken < limit)
+      fail($sformatf("%s: framer stopped after beat %0d, inside the record that ends in beat %0d", what,
+                     in_beats_taken, limit));
+    run_clear_cycle = cycle + 8;
+    wait_strip_idle({what, ": stop inside a file"});
+    last_progress = cycle;
+    while (words_left > 0 && cycle - last_progress < 20000)
+      @(posedge core_clk);
+    if (words_left != 0) begin
+      fail($sformatf("%s: %0d words of the records before the stop are missing", what, words_left));
+      clear_expectations();
+      hung = 1'b1;
+    end
+    $display("stop in file %0d: %0d beats taken, paused at %0d, %0d records framed (cycle %0d)", part,
+             in_beats_taken, pause, expect_records, cycle);
+    if (in_beats_taken == limit && in_bytes_taken != longint'(file_field(part, F_BYTES)))
+      fail($sformatf("%s: %0d bytes taken at the stop, expected %0d", what, in_bytes_taken,
+                     file_field(part, F_BYTES)));
+    reg_expect(0, R_RECORDS, expect_records[31:0], '1, {what, ": strip RECORDS at the stop"});
+    reg_expect(0, R_CONTROL, strip_mode << 1, 32'h3, {what, ": CONTROL at the stop"});
+    if ((file_field(part, F_FLAGS) & FLAG_DISABLE) != 0) begin
+      // the framer hands its credits back, so every disabled lane goes idle
+      for (int k = 0; k < LANES; k++) begin
+        queue_write(k + 1, L_CONTROL, 0, {what, ": clear ENABLE while stopped"});
+        lane_enabled[k] = 1'b0;
+      end
+      send_queue();
+      for (int k = 0; k < LANES; k++)
+        wait_lane_idle(k, {what, ": lane idle while stopped"});
+      for (int k = 0; k < LANES; k++) begin
+        queue_write(k + 1, L_CONTROL, 1, {what, ": set ENABLE again"});
+        lane_enabled[k] = 1'b1;
+      end
+      send_queue();
+    end
+    rotation_known = 1'b0;
   endtask
 
   task automatic run_file(int file, string what, int lanes = 1);
+    int part = file;
     setup_file(file);
     expect_file(file);
     input_start(file);
-    wait_file(file, what);
-    check_registers(file, $sformatf("%s file %0d", what, file), lanes);
+    while (file_field(part, F_PAUSE) != -1 && !hung) begin
+      stop_in_file(part, what);
+      part++;
+      expect_file(part);
+      stop_limit = -1;
+      in_pause_at = file_field(part, F_PAUSE);
+      write_run(1'b1, strip_mode);
+    end
+    wait_file(part, what);
+    check_registers(part, $sformatf("%s file %0d", what, file), lanes);
   endtask
+
+  function automatic int last_part(int file);
+    int part = file;
+    while (file_field(part, F_PAUSE) != -1)
+      part++;
+    return part;
+  endfunction
 
   // resets
 
@@ -1078,24 +1278,25 @@ module crs_tb;
   endtask
 
   task automatic check_reset_values(string what, bit every_lane = 1'b1);
-    reg_expect(0, R_CONTROL, 0, 32'h3, {what, ": strip CONTROL"});
-    reg_expect(0, R_STATUS, 1, 32'h1, {what, ": strip STATUS"});
-    reg_expect(0, R_ERRORS, 0, 32'h7, {what, ": strip ERRORS"});
-    reg_expect(0, R_RECORDS, 0, '1, {what, ": strip RECORDS"});
-    reg_expect(0, R_LANES, LANES, '1, {what, ": strip LANES"});
+    queue_expect(0, R_CONTROL, 0, 32'h3, {what, ": strip CONTROL"});
+    queue_expect(0, R_STATUS, 1, 32'h1, {what, ": strip STATUS"});
+    queue_expect(0, R_ERRORS, 0, 32'h7, {what, ": strip ERRORS"});
+    queue_expect(0, R_RECORDS, 0, '1, {what, ": strip RECORDS"});
+    queue_expect(0, R_LANES, LANES, '1, {what, ": strip LANES"});
     for (int k = 0; k < LANES; k++) begin
       if (!every_lane && k != 0 && k != LANES - 1) begin
-        reg_expect(k + 1, L_STATUS, 1, 32'h3, $sformatf("%s: lane %0d STATUS", what, k));
+        queue_expect(k + 1, L_STATUS, 1, 32'h3, $sformatf("%s: lane %0d STATUS", what, k));
         continue;
       end
-      reg_expect(k + 1, L_CONTROL, 0, 32'h1, $sformatf("%s: lane %0d CONTROL", what, k));
-      reg_expect(k + 1, L_FIELDS, 0, 32'hFF, $sformatf("%s: lane %0d FIELDS", what, k));
-      reg_expect(k + 1, L_COLUMNS, 0, 32'hFFF, $sformatf("%s: lane %0d COLUMNS", what, k));
-      reg_expect(k + 1, L_STATUS, 1, 32'h3, $sformatf("%s: lane %0d STATUS", what, k));
-      reg_expect(k + 1, L_ERRORS, 0, 32'h3F, $sformatf("%s: lane %0d ERRORS", what, k));
-      reg_expect(k + 1, L_RECORDS, 0, '1, $sformatf("%s: lane %0d RECORDS", what, k));
-      reg_expect(k + 1, L_LANE_ID, k, 32'h7, $sformatf("%s: lane %0d LANE_ID", what, k));
+      queue_expect(k + 1, L_CONTROL, 0, 32'h1, $sformatf("%s: lane %0d CONTROL", what, k));
+      queue_expect(k + 1, L_FIELDS, 0, 32'hFF, $sformatf("%s: lane %0d FIELDS", what, k));
+      queue_expect(k + 1, L_COLUMNS, 0, 32'hFFF, $sformatf("%s: lane %0d COLUMNS", what, k));
+      queue_expect(k + 1, L_STATUS, 1, 32'h3, $sformatf("%s: lane %0d STATUS", what, k));
+      queue_expect(k + 1, L_ERRORS, 0, 32'h3F, $sformatf("%s: lane %0d ERRORS", what, k));
+      queue_expect(k + 1, L_RECORDS, 0, '1, $sformatf("%s: lane %0d RECORDS", what, k));
+      queue_expect(k + 1, L_LANE_ID, k, 32'h7, $sformatf("%s: lane %0d LANE_ID", what, k));
     end
+    send_queue();
   endtask
 
   // the program store keeps its contents over a core reset
@@ -1103,22 +1304,25 @@ module crs_tb;
     for (int k = 0; k < LANES; k += 3)
       for (int i = 0; i < 128; i += 37)
         if (shadow_valid[k][i]) begin
-          reg_expect(k + 1, 2 * i, shadow[k][i][31:0], '1, $sformatf("%s: lane %0d descriptor %0d low", what, k, i));
-          reg_expect(k + 1, 2 * i + 1, shadow[k][i][63:32], '1, $sformatf("%s: lane %0d descriptor %0d high", what, k, i));
+          queue_expect(k + 1, 2 * i, shadow[k][i][31:0], '1, $sformatf("%s: lane %0d descriptor %0d low", what, k, i));
+          queue_expect(k + 1, 2 * i + 1, shadow[k][i][63:32], '1, $sformatf("%s: lane %0d descriptor %0d high", what, k, i));
         end
+    send_queue();
   endtask
 
   // tests
 
-  task automatic test_files();
+  task automatic test_files(int first = 0);
     int files = int'(head[0]);
     // lane registers are sticky, so most tests read them once at the end
-    for (int f = 0; f < files; f++) begin
+    for (int f = first; f < files; f++) begin
       if (hung) begin
         fail($sformatf("files %0d to %0d skipped: the strip hung on an earlier file", f, files - 1));
         break;
       end
-      run_file(f, test_name, f == files - 1 ? 1 : test_name == "errors" ? 2 : 0);
+      if ((file_field(f, F_FLAGS) & FLAG_CONTINUES) != 0)
+        continue;
+      run_file(f, test_name, last_part(f) == files - 1 ? 1 : test_name == "errors" ? 2 : 0);
     end
   endtask
 
@@ -1161,9 +1365,10 @@ module crs_tb;
     reg_write(0, 'h106, 32'h1, ST_NONE, "strip write 0x106");
     reg_write(0, 'h080, 32'h1, ST_NONE, "strip write 0x080");
     reg_read(3, 'h107, data, ST_NONE, "lane address 0x107");
-    reg_read(8, 'h3FF, data, ST_NONE, "lane address 0x3FF");
+    reg_read(LANES, 'h3FF, data, ST_NONE, "lane address 0x3FF");
     reg_write(5, 'h200, 32'h1, ST_NONE, "lane write 0x200");
-    reg_read(9, R_CONTROL, data, ST_NONE, "unit 9");
+    reg_read(LANES + 1, R_CONTROL, data, ST_NONE, "unit past the last lane");
+    reg_write(LANES + 1, L_CONTROL, 32'h1, ST_NONE, "unit past the last lane");
     reg_write(15, 'h100, 32'h1, ST_NONE, "unit 15");
 
     // refusals while idle
@@ -1175,6 +1380,9 @@ module crs_tb;
     reg_write(1, L_FIELDS, 4, ST_DONE, "FIELDS 4");
     reg_write(1, L_COLUMNS, 0, ST_DONE, "COLUMNS 0");
     reg_write(1, L_CONTROL, 1, ST_ERROR, "ENABLE with COLUMNS 0");
+    reg_access(1'b0, 1, L_CONTROL, 32'hFFFF_FFFF, ST_DONE, data, "CONTROL read with data bits set");
+    if (data[0] !== 1'b0)
+      fail($sformatf("lane 0 CONTROL reads %h while disabled", data));
     reg_expect(1, L_STATUS, 1, 32'h3, "lane 0 still disabled");
     reg_write(0, R_CONTROL, 1, ST_ERROR, "RUN with RECLEN 0");
     reg_write(0, R_RECLEN, 15, ST_DONE, "RECLEN 15");
@@ -1229,14 +1437,14 @@ module crs_tb;
     passed_before = passed_seen;
     for (int hop = 1; hop < 16; hop++)
       ring_raw(ring_message(0, hop[0], hop, hop, hop % 9, 0, hop, 'h100 + hop, {$urandom}));
-    ring_post(1'b0, 7, L_LANE_ID, 0, tags[0]);
+    ring_post(1'b0, LANES - 1, L_LANE_ID, 0, tags[0]);
     for (int i = 0; i < 14; i++) begin
       message = {$urandom, $urandom};
       message[63:62] = 2'(1 + i % 3);
       ring_raw(message);
     end
     ring_wait(tags[0], status, data);
-    if (status != ST_DONE || data[2:0] !== 3'd6)
+    if (status != ST_DONE || data[2:0] !== 3'(LANES - 2))
       fail($sformatf("read behind pass-through traffic: status %0d data %h", status, data));
     repeat (4) @(posedge ring_clk);
     if (passed_seen - passed_before != 29)
@@ -1261,6 +1469,9 @@ module crs_tb;
     reg_write(2, L_COLUMNS, 3, ST_ERROR, "COLUMNS while enabled");
     reg_expect(2, L_FIELDS, file_field(0, F_FIELDS), 32'hFF, "FIELDS unchanged");
     reg_expect(2, L_STATUS, 2, 32'h3, "lane 1 busy");
+    reg_access(1'b0, 2, L_CONTROL, 32'h0, ST_DONE, data, "CONTROL read with data 0");
+    if (data[0] !== 1'b1)
+      fail($sformatf("lane 1 CONTROL reads %h while enabled", data));
     ready_force = -1;
     wait (!in_active);
 
@@ -1277,6 +1488,7 @@ module crs_tb;
     wait_file(0, "ring drain");
     check_registers(0, "ring file 0", 0);
     run_file(1, "ring second program");
+    test_files(2);
   endtask
 
   task automatic core_reset_round(int file, int parity, bit ring_too, string what);
@@ -1294,7 +1506,7 @@ module crs_tb;
              ring_completed - ring_mark, words_seen);
 
     // a lane read in flight as the reset starts
-    ring_post(1'b0, 8, L_LANE_ID, 0, tag);
+    ring_post(1'b0, LANES, L_LANE_ID, 0, tag);
     repeat (15 + $urandom % 40) @(posedge core_clk);
     pulse_reset(1'b1, ring_too);
 
@@ -1303,9 +1515,9 @@ module crs_tb;
     input_start(file + 1);
     ring_wait(tag, status, data);
     if (ring_too) begin
-      if (status >= 0 && (status != ST_DONE || data[2:0] !== 3'd7))
+      if (status >= 0 && (status != ST_DONE || data[2:0] !== 3'(LANES - 1)))
         fail($sformatf("%s: read in flight answered with status %0d data %h", what, status, data));
-    end else if (!(status == ST_ERROR || (status == ST_DONE && data[2:0] === 3'd7))) begin
+    end else if (!(status == ST_ERROR || (status == ST_DONE && data[2:0] === 3'(LANES - 1)))) begin
       fail($sformatf("%s: read in flight answered with status %0d data %h", what, status, data));
     end
     ring_wait(first_tag, status, data, 60);
@@ -1358,7 +1570,7 @@ module crs_tb;
         fail($sformatf("ring reset %0d: request in the first cycle after the reset answered", round));
       repeat (20) @(posedge ring_clk);
       reg_expect(0, R_LANES, LANES, '1, "after ring reset");
-      reg_expect(8, L_LANE_ID, 7, 32'h7, "after ring reset");
+      reg_expect(LANES, L_LANE_ID, LANES - 1, 32'h7, "after ring reset");
       reg_expect(0, R_CONTROL, 1, 32'h3, "RUN survives a ring reset");
     end
     $display("%0d of 4 ring resets overlapped record input", overlapped);
@@ -1374,22 +1586,22 @@ module crs_tb;
     longint start;
     int latency [2];
     int step = 1;
-    logic [31:0] known [10];
+    logic [31:0] known [LANES + 1];
     if (!$value$plusargs("sweep_step=%d", step))
       step = 1;
 
     for (int kind = 0; kind < 2; kind++) begin
       @(posedge ring_clk);
       start = cycle;
-      ring_post(1'b1, kind == 0 ? 0 : 8, kind == 0 ? R_RECLEN : L_COLUMNS, 100, tag);
+      ring_post(1'b1, kind == 0 ? 0 : LANES, kind == 0 ? R_RECLEN : L_COLUMNS, 100, tag);
       ring_wait(tag, status, data);
       latency[kind] = int'(cycle - start);
     end
-    $display("ring write latency: strip %0d, lane 7 %0d core cycles", latency[0], latency[1]);
-    for (int u = 0; u < 10; u++)
+    $display("ring write latency: strip %0d, lane %0d %0d core cycles", latency[0], LANES - 1, latency[1]);
+    for (int u = 0; u <= LANES; u++)
       known[u] = 0;
     known[0] = 100;
-    known[8] = 100;
+    known[LANES] = 100;
 
     for (int mode = 0; mode < 3; mode++) begin
       bit core = mode != 1;
@@ -1399,7 +1611,7 @@ module crs_tb;
       // core resets sweep every core cycle, ring resets every third one at a moving phase
       for (int offset = 0; offset <= latency[1] + 15; offset += ring ? 3 * step : step) begin
         int kind = offset % 2;
-        int unit = kind == 0 ? 0 : 1 + offset % 8;
+        int unit = kind == 0 ? 0 : 1 + offset % LANES;
         int address = kind == 0 ? R_RECLEN : L_COLUMNS;
         logic [31:0] value = 16 + offset;
         logic [31:0] old_value = known[unit];
@@ -1423,7 +1635,7 @@ module crs_tb;
         repeat (8) @(posedge ring_clk);
         if (core) begin
           reg_expect(unit, address, 0, 32'h3FFF, $sformatf("sweep %0d offset %0d: register reset", mode, offset));
-          for (int u = 0; u < 10; u++)
+          for (int u = 0; u <= LANES; u++)
             known[u] = 0;
         end else begin
           reg_read(unit, address, data, ST_DONE, "sweep read after");
@@ -1445,6 +1657,65 @@ module crs_tb;
 
   // main
 
+  // Each test runs in a process of its own, because the simulator inlines every task into its
+  // caller and one process holding all of them takes many minutes to compile.
+  bit test_go = 1'b0;
+  bit test_done = 1'b0;
+  int test_number = -1;
+
+  function automatic int test_kind();
+    if (test_name == "workload")
+      return 0;
+    if (test_name == "rdw" || test_name == "occurs" || test_name == "decimal" || test_name == "errors"
+        || test_name == "backpressure" || test_name == "order")
+      return 1;
+    if (test_name == "ring")
+      return 2;
+    if (test_name == "reset_core" || test_name == "reset_both")
+      return 3;
+    if (test_name == "reset_ring")
+      return 4;
+    if (test_name == "sweep")
+      return 5;
+    return -1;
+  endfunction
+
+  initial begin
+    wait (test_go && test_number == 0);
+    test_workload();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go && test_number == 1);
+    test_files();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go && test_number == 2);
+    test_ring();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go && test_number == 3);
+    test_reset_core(test_name == "reset_both");
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go && test_number == 4);
+    test_reset_ring();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go && test_number == 5);
+    test_sweep();
+    test_done = 1'b1;
+  end
+
   initial begin
     real watchdog_us;
     for (int k = 0; k < LANES; k++)
@@ -1462,6 +1733,7 @@ module crs_tb;
       expect_chunk_records[k] = 1;
     end
     forget_core_state();
+    make_rotation();
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1482,6 +1754,11 @@ module crs_tb;
     $readmemh({case_dir, "/table.hex"}, table_list);
     if ($isunknown(head[0])) begin
       $display("BENCH FAIL %s: no case data in %s", test_name, case_dir);
+      $finish;
+    end
+    if (int'(head[7]) != LANES) begin
+      $display("BENCH FAIL %s: case data in %s is for %0d lanes, the bench for %0d", test_name, case_dir,
+               int'(head[7]), LANES);
       $finish;
     end
     if (int'(head[1]) > POOL_MAX || int'(head[2]) > BEAT_MAX || int'(head[3]) > BATCH_MAX
@@ -1507,23 +1784,13 @@ module crs_tb;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge ring_clk);
 
-    if (test_name == "workload")
-      test_workload();
-    else if (test_name == "rdw" || test_name == "occurs" || test_name == "decimal" || test_name == "errors"
-             || test_name == "backpressure" || test_name == "order")
-      test_files();
-    else if (test_name == "ring")
-      test_ring();
-    else if (test_name == "reset_core")
-      test_reset_core(1'b0);
-    else if (test_name == "reset_both")
-      test_reset_core(1'b1);
-    else if (test_name == "reset_ring")
-      test_reset_ring();
-    else if (test_name == "sweep")
-      test_sweep();
-    else
+    test_number = test_kind();
+    if (test_number < 0) begin
       fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+    test_go = 1'b1;
+    wait (test_done);
 
     repeat (50) @(posedge core_clk);
     if (words_left != 0 || pending_file >= 0)

@@ -1,7 +1,7 @@
 module crs_top
   import crs_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,
