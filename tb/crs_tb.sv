@@ -217,6 +217,7 @@ module crs_tb;
   int in_pause_at = -1;
   int stop_limit = -1;
   longint stop_cycle = 0;
+  int last_beat_bytes = 0;
   longint run_clear_cycle = -1;
 
   // output expectations
@@ -320,9 +321,10 @@ module crs_tb;
       longint start = longint'(entry[79:48]);
       longint records = longint'(entry[95:80]);
       if (((seq - start) & 64'hFFFF_FFFF) < records) begin
+        // the data batches alone would give the old position; release batches may move it
+        $display("rotation of file %0d starts at position %0d, data batches alone give %0d (cycle %0d)",
+                 pending_file, (rotation_slot[slot] - b % LANES + LANES) % LANES, rotation_position, cycle);
         rotation_position = (rotation_slot[slot] - b % LANES + LANES) % LANES;
-        $display("rotation of file %0d starts at position %0d (cycle %0d)", pending_file,
-                 rotation_position, cycle);
         rotation_known = 1'b1;
         enqueue_file(pending_file);
         pending_file = -1;
@@ -531,7 +533,8 @@ module crs_tb;
       if (stop_limit >= 0 && in_beats_taken > stop_limit + 1)
         fail($sformatf("beat %0d taken after RUN fell, and the record in progress ends in beat %0d",
                        in_beats_taken, stop_limit));
-      in_bytes_taken += low_run(rec_tkeep);
+      last_beat_bytes = low_run(rec_tkeep);
+      in_bytes_taken += last_beat_bytes;
       last_progress = cycle;
       if (in_beats_taken == figure_beat_start)
         figure_cycle_start = cycle;
@@ -1202,9 +1205,9 @@ module crs_tb;
     end
     $display("stop in file %0d: %0d beats taken, paused at %0d, %0d records framed (cycle %0d)", part,
              in_beats_taken, pause, expect_records, cycle);
-    if (in_beats_taken == limit && in_bytes_taken != longint'(file_field(part, F_BYTES)))
-      fail($sformatf("%s: %0d bytes taken at the stop, expected %0d", what, in_bytes_taken,
-                     file_field(part, F_BYTES)));
+    if (in_bytes_taken - (in_beats_taken > limit ? last_beat_bytes : 0) != longint'(file_field(part, F_BYTES)))
+      fail($sformatf("%s: %0d bytes taken up to the record's end at the stop, expected %0d", what,
+                     in_bytes_taken - (in_beats_taken > limit ? last_beat_bytes : 0), file_field(part, F_BYTES)));
     reg_expect(0, R_RECORDS, expect_records[31:0], '1, {what, ": strip RECORDS at the stop"});
     reg_expect(0, R_CONTROL, strip_mode << 1, 32'h3, {what, ": CONTROL at the stop"});
     if ((file_field(part, F_FLAGS) & FLAG_DISABLE) != 0) begin

@@ -549,7 +549,12 @@ def fault_program():
         m.field(m.UBIN, 8, 72, 1, count=True, column=20),
         m.group(1, 3, 1, odo=True, depending_on=24, column_stride=1),
         m.field(m.CHAR, 1, column=21),
-    ], 26)
+        # odo groups that name descriptors past the program's end
+        m.group(1, 2, 1, odo=True, depending_on=83, column_stride=1),
+        m.field(m.CHAR, 1, column=26),
+        m.group(1, 2, 1, odo=True, depending_on=107, column_stride=1),
+        m.field(m.CHAR, 1, column=28),
+    ], 30)
 
 
 FAULT_RECORD = 84
