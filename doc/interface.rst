@@ -13,7 +13,7 @@ Byte ``i`` of a data bus is bits ``8i+7:8i``, and byte 0 comes first in stream
 order. Every multi-byte number inside a record is big-endian. A "beat" is one
 transfer of a bus. Counts and lengths are in bytes unless a row says otherwise.
 
-``LANES`` is the lane count of ``crs_top`` (8 in the release). Lanes 0 to
+``LANES`` is the lane count of ``crs_top`` (7 in the release). Lanes 0 to
 ``W-1`` form the west side and lanes ``W`` to ``LANES-1`` the east side, with
 ``W = ceil(LANES/2)``.
 
@@ -124,7 +124,7 @@ last record of a file closes its batch. In fixed mode a batch closes as soon as
 the next record cannot fit. In RDW mode the framer learns that from the next
 RDW or from the end of the file.
 
-Batch ``b`` (counted from 0 after the core reset, including release batches, see
+Batch ``b`` (counted from 0 after the core reset, release batches not counted, see
 `Run, stop and drain`_) goes to lane ``ROT[b mod LANES]``. The rotation takes
 the west and east lanes in turn, each side in increasing index:
 
@@ -466,11 +466,14 @@ STATUS.IDLE, clear every lane's ENABLE, write the programs and lane registers,
 set every lane's ENABLE, then write MODE, RECLEN and RUN.
 
 When RUN falls, the framer finishes the record and batch in progress, then holds
-``rec_tready`` low. Once stopped, it hands back every credit it holds with a
-release batch to its lane (in rotation order), so that a lane whose ENABLE is
-low becomes idle. A lane with ENABLE high returns such a credit at once, and the
-framer keeps credits that arrive after it has stopped. When RUN rises, dealing
-resumes at the next rotation position.
+``rec_tready`` low. ``rec_tready`` falls one cycle after the beat that completes
+the record in progress, so one more beat can be taken. Its bytes stay in the
+framer and are framed when RUN rises. Once stopped, the framer hands back the
+credits it holds with release batches, one every 16 cycles, visiting the lanes
+in rotation order, so that a lane whose ENABLE is low becomes idle. A lane with
+ENABLE high returns such a credit at once, and the framer hands it back again
+later. Release batches do not move the rotation, and when RUN rises dealing
+resumes at the next position.
 
 Resets
 ------
