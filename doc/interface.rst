@@ -282,7 +282,8 @@ record offset after the last field taken (0 at the record's start).
   occurrence ``i`` below ``n`` each element field is taken as above, with column
   ``column + i * column_stride``. For ``i`` from ``n`` to ``occurs - 1`` each
   element field gives a null at that column and reads nothing. After the group,
-  ``end`` is the group's start plus ``n * element_length``.
+  ``end`` is the group's start plus ``n * element_length``. A group whose
+  ``occurs`` is 0 takes no occurrence, and its element fields write nothing.
 * A count above ``occurs`` sets ``ERRORS.ODO``, the group runs with ``n =
   occurs``, and every word of that group carries the error flag. A count field
   whose own value failed a check counts as 0.
