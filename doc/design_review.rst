@@ -91,8 +91,8 @@ First review
      - Each raw reset is also synchronized into the other domain, either reset
        clears both sides of the crossing, and the stop answers with an error
        while the core is in reset.
-     - ``reset_ring``, ``reset_core`` (after odd and even transfers, swept over
-       each cycle of a transfer)
+     - ``reset_ring``, ``reset_core``, ``reset_both`` (after odd and even
+       transfers), ``sweep`` (each reset swept over every cycle of a transfer)
    * - DR-10
      - LANES = 6 with lanes 0 to 3 west gave 32 bytes per cycle instead of 48;
        LANES = 7 gave 48 instead of 56.
@@ -150,7 +150,7 @@ Second review
      - medium
      - Passing traffic has priority, the response takes the first idle input
        cycle, and the controller leaves one idle cycle in every 16 at each stop.
-     - ``ring`` (dense passing traffic)
+     - ``tb/unit/crs_ring_tb.sv`` (15 of 16 input cycles busy); ``ring``
    * - SR-3
      - Disabling lanes that still hold records of file A and loading file B's
        program decodes A's records with B's layout, and the framer still holds
@@ -165,14 +165,15 @@ Second review
        spread over a chunk's first words.
      - medium
      - All chunk metadata is carried with the first word, in 67 flag bits.
-     - ``occurs`` (one-column layouts, one-record chunks)
+     - ``tb/unit/crs_column_writer_tb.sv`` (one column, one record a batch);
+       every run checks the metadata on each chunk's first word
    * - SR-5
      - A core reset while a ring request is in the core side clears both sides of
        the crossing, and the controller waits forever for its answer.
      - medium
      - The stop keeps the request outside the state that a core reset clears and
        answers it once with an error. An interrupted write may have taken effect.
-     - ``reset_core`` (core reset during a ring transfer)
+     - ``reset_core`` (core reset during a ring transfer), ``sweep``
    * - SR-6
      - Chunks of 256 and 1 values (a 257-field record), or 240, 240 and 20 (25
        records of 20 fields), leave the drain of one chunk waiting for the other,
@@ -181,4 +182,5 @@ Second review
      - A batch's records, or a wide record's columns, are shared evenly over its
        chunks. A loss up to the difference in chunk sizes remains at batch ends
        and is stated with the rates.
-     - ``occurs`` (300 values per record); ``scripts/rates.sh``
+     - ``occurs`` (300 values per record); ``tb/unit/crs_column_writer_tb.sv``
+       (20 columns, 24 and 25 records a batch)

@@ -127,27 +127,36 @@ was set for 8 lanes and leaves 1.5% for start-up effects. In proportion, 7 lanes
 must reach 55.1.
 
 The rate against the record length, for fixed records of 8-byte fields, is
-predicted as follows. The framer decides at most one record boundary per input
-beat, so a record shorter than 64 bytes costs a whole cycle. A record longer
-than 512 bytes fills one side's staging queue in 8 cycles and then streams in at
-the side bus rate of 32 bytes per cycle, because the next record, which would use
-the other bus, waits behind it in the input.
+limited in three ways. The framer decides at most one record boundary per input
+beat, so a record shorter than 64 bytes costs a whole cycle. A lane retires one
+field per cycle, so the strip takes at most ``8 x LANES`` bytes per cycle. A
+record longer than 1,024 bytes fills one side's 16-beat staging queue and then
+streams in at the side bus rate of 32 bytes per cycle, because the next record,
+which would use the other bus, waits behind it in the input. That gives
+``L / (16 + (L - 1024) / 32)`` bytes per cycle for a record of ``L`` bytes.
 
-====================  ==========================  ==========================================
-Record length         Predicted bytes per cycle   Limit
-====================  ==========================  ==========================================
-16 to 63              the record length           One record boundary per input beat
-64 to 512             64                          Full rate
-1,024                 42.7                        ``1024 / (8 + 512 / 32)``
-8,192                 33.0                        ``8192 / (8 + 7680 / 32)``
-====================  ==========================  ==========================================
+The measured rates below come from ``scripts/rates.sh`` at commit ``f4ae289``
+with LANES = 7 (the 296-byte layout also at 6 and 8 lanes):
 
-For a record of ``L`` bytes above 512 the rate is ``L / (8 + (L - 512) / 32)``.
-The measured rates are in ``runs/``. Records of RDW files have the same rates.
-A layout with occurs groups spends one extra cycle per group header, and an
-occurs-depending-on group waits for its count. When a batch's records do not
-divide evenly into chunks, the last chunk is smaller and the lane can lose up to
-the difference in chunk sizes at each batch end.
+=================  ===========  ==========  ===============================================
+Record length      Predicted    Measured    Limit
+=================  ===========  ==========  ===============================================
+32                 32           31.71       One record boundary per input beat
+64, 80, 128, 256   56           55.79 to    Lanes
+                                56.05
+100                53.8         53.87       13 fields of 100 bytes: 7.7 bytes per lane cycle
+296                56           56.00       Lanes (6 lanes: 47.98, 8 lanes: 64.00)
+512                56           56.14       Lanes
+1,024              56           49.10       Staging queue and side bus
+8,192              34.1         33.47       Staging queue and side bus
+=================  ===========  ==========  ===============================================
+
+The 1,024-byte records fall short of the prediction, and the cause has not been
+traced. Records of RDW files have the same limits. A layout with occurs groups
+spends one extra cycle per group header, and an occurs-depending-on group waits
+for its count. When a batch's records do not divide evenly into chunks, the last
+chunk is smaller, and the lane can lose up to the difference in chunk sizes at
+each batch end (about 4% for 25 records of 20 fields).
 
 Clocks and modes
 ----------------
