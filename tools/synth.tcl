@@ -11,11 +11,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer -none
 
 # sources
-set options {-ignore_assertions}
-foreach module $::env(SYNTH_BLACKBOXES) {
-  lappend options -blackbox $module
-}
-read_rtl -top $top {*}$options {*}$::env(RTL_FILES)
+read_rtl -top $top -ignore_assertions {*}$::env(RTL_FILES)
 
 # cells named by module
 # logic is optimised across the borders and then grouped into its modules, so that every cell of the
