@@ -21,19 +21,17 @@ FLOW_FILES = $(CONFIG) $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)
 PACKAGE = rtl/common/crs_pkg.sv
 COMMON = $(PACKAGE) $(filter-out $(PACKAGE),$(wildcard rtl/common/*.sv))
 RTL_crs_lane = $(COMMON) $(wildcard rtl/lane/*.sv)
-LANE_RESULTS = $(BUILD)/crs_lane/results/asap7/crs_lane/flow
-LANE_VIEW = $(wildcard $(LANE_RESULTS)/crs_lane_slow.lib)
-RTL_crs_top = $(COMMON) $(wildcard rtl/top/*.sv) $(if $(LANE_VIEW),,$(wildcard rtl/lane/*.sv))
+RTL_crs_top = $(COMMON) $(wildcard rtl/top/*.sv)
 CLOCKS_crs_lane = core_clk
 CLOCKS_crs_top = core_clk ring_clk
 SDC_crs_lane = $(PROJECT_DIR)/constraints/crs_lane.sdc
 SDC_crs_top = $(PROJECT_DIR)/constraints/crs_top.sdc
 RTL_FILES = $(RTL_$(LEVEL))
 
-# the placed lane as a hardened block of the top, or a black box before its views exist
-SYNTH_BLACKBOXES_crs_top = $(if $(LANE_VIEW),,crs_lane)
-SYNTH_BLACKBOXES = $(SYNTH_BLACKBOXES_$(LEVEL))
-BLOCK_VIEWS_crs_top = $(wildcard $(LANE_RESULTS)/crs_lane.lef $(LANE_RESULTS)/crs_lane_*.lib)
+# the placed lane as a hardened block of the top, by its abstract and its views
+LANE_RESULTS = $(BUILD)/crs_lane/results/asap7/crs_lane/flow
+LANE_VIEWS = $(LANE_RESULTS)/crs_lane.lef $(foreach corner,slow fast typical,$(LANE_RESULTS)/crs_lane_$(corner).lib)
+BLOCK_VIEWS_crs_top = $(LANE_VIEWS)
 BLOCK_VIEWS = $(BLOCK_VIEWS_$(LEVEL))
 
 ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
@@ -41,7 +39,8 @@ ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
 write_def = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: tech synth floorplan place cts views equivalence floorplan-check floorplan-check-bad flow-checks-bad report picture clean
+.PHONY: tech synth floorplan place cts views equivalence floorplan-check floorplan-check-bad flow-checks-bad \
+	flow-checks-bad-supply report picture clean
 
 # technology set-up
 tech: $(TECH_DIR)/tech.mk
@@ -83,7 +82,16 @@ views: $(RESULTS)/$(LEVEL).lef
 
 $(RESULTS)/$(LEVEL).lef: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/scripts/write_views.tcl
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+
+# the lane's views for the top, made or brought up to date by the lane's own targets
+ifneq ($(LEVEL),crs_lane)
+$(LANE_VIEWS) &: FORCE
+	$(MAKE) --no-print-directory views LEVEL=crs_lane
+endif
+
+FORCE:
 
 # equivalence of the last netlist of placement against the source
 EQUIVALENCE_DIR = $(WORK)/equivalence
@@ -102,23 +110,40 @@ CHECK = python3 $(PROJECT_DIR)/scripts/check_floorplan.py --lef $(TECH_LEF_FILES
 floorplan-check: $(RESULTS)/3_place.odb
 	$(CHECK) --config $(CONFIG) --def $(RESULTS)/3_place.def
 
-floorplan-check-bad:
-	! $(CHECK) --config $(PROJECT_DIR)/flow/crs_lane/config.mk --def $(PROJECT_DIR)/tests/cases/crs_lane_bad_floorplan.def
+floorplan-check-bad: $(TECH_DIR)/tech.mk
+	mkdir -p $(WORK)
+	! $(CHECK) --config $(PROJECT_DIR)/flow/crs_lane/config.mk --def $(PROJECT_DIR)/tests/cases/crs_lane_bad_floorplan.def \
+	| tee $(WORK)/floorplan_bad.log
+	grep -q "misses in $(PROJECT_DIR)/tests/cases/crs_lane_bad_floorplan.def" $(WORK)/floorplan_bad.log
 
 # the checks of global placement on a saved placement, once with a constraint that matches nothing
-flow-checks-bad:
-	! $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/checks_saved.tcl \
-	FLOW_SDC_FILE=$(PROJECT_DIR)/tests/cases/crs_lane_unmatched.sdc RUN_LOG_NAME_STEM=checks_bad
+# and once with a cell whose supply pins no connection rule names; each must fail for its reason
+CHECKS_BAD = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/checks_saved.tcl REPORTS_DIR=$(WORK)/checks_bad
+
+flow-checks-bad: $(RESULTS)/3_place.odb
+	mkdir -p $(WORK)/checks_bad
+	! $(CHECKS_BAD) FLOW_SDC_FILE=$(PROJECT_DIR)/tests/cases/crs_lane_unmatched.sdc \
+	RUN_LOG_NAME_STEM=checks_bad 2>&1 | tee $(WORK)/checks_bad.log
+	grep -q "match nothing" $(WORK)/checks_bad.log
+
+flow-checks-bad-supply: $(RESULTS)/3_place.odb
+	mkdir -p $(WORK)/checks_bad
+	! $(CHECKS_BAD) CHECKS_EXTRA_LEF=$(PROJECT_DIR)/tests/cases/crs_lane_stray_supply.lef \
+	RUN_LOG_NAME_STEM=checks_bad_supply 2>&1 | tee $(WORK)/checks_bad_supply.log
+	grep -q "supply pin extra_crs_stray_supply/VDDX is unconnected" $(WORK)/checks_bad_supply.log
 
 # figures of a saved stage
 REPORT_STAGE ?= 3_place
 report:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/stage_report.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
 
-# layout picture
+# layout picture, of the die or of PICTURE_AREA (x0 y0 x1 y1 in um)
 PICTURE_STAGE ?= 3_place
+PICTURE_AREA ?=
+PICTURE_NAME ?= $(PICTURE_STAGE)
 picture:
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/$(PICTURE_STAGE).def IMAGE_FILE=$(WORK)/$(PICTURE_STAGE).png \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/$(PICTURE_STAGE).def IMAGE_FILE=$(WORK)/$(PICTURE_NAME).png \
+	IMAGE_AREA="$(PICTURE_AREA)" \
 	LEF_FILES="$(TECH_LEF_FILES)" openroad -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
 
 clean:

@@ -67,8 +67,9 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # lane outputs held low
-# a chunk holds at most 32 records, so the lane ties link_user[45:43] low and its view gives them no
-# arc; the gatherer's flops that take them hold a constant
+# a batch of at most 512 bytes holds at most 32 records, so a chunk's record count never reaches
+# link_user bit 43; the lane ties link_user[45:43] low, its view gives them no arc, and the
+# gatherer's flops that take them hold a constant
 set lanes [get_cells -filter "ref_name == crs_lane"]
 foreach bit {43 44 45} {
   set_case_analysis 0 [get_pins -of_objects $lanes -filter "name == link_user\[$bit\]"]

@@ -15,3 +15,50 @@ top-09-reset-delays,uncommitted,crs_top,3_place,-138.9,-235.1,3.3,n/a,n/a,10385.
 top-10-repair-reach,uncommitted,crs_top,3_place,-25.7,-25.7,3.5,n/a,n/a,10382.0,57925
 top-11-views-again,uncommitted,crs_top,3_place,-59.8,-153.9,3.1,n/a,n/a,10386.2,58246
 top-12-setup-margin,uncommitted,crs_top,3_place,8.0,0.0,3.1,n/a,n/a,10337.8,58252
+lane-04-current-rtl,uncommitted,crs_lane,3_place,47.4,0.0,-8.7,n/a,n/a,4634.2,28300
+lane-04-current-rtl,uncommitted,crs_lane,4_cts,21.0,0.0,15.0,n/a,n/a,5039.4,33070
+top-13-seven-lanes,uncommitted,crs_top,3_place,-79.0,-209.6,2.7,n/a,n/a,12269.9,65560
+top-14-scan-hops,uncommitted,crs_top,3_place,-51.3,-165.3,2.7,n/a,n/a,12369.9,65577
+top-15-center-fence,uncommitted,crs_top,3_place,-3649.8,-2550141.2,-9.4,n/a,n/a,16858.0,108962
+top-15-center-fence-inset,uncommitted,crs_top,3_place,-1940.0,-18521.7,-2.7,n/a,n/a,13784.2,80320
+top-15-lane-fences,uncommitted,crs_top,3_5_place_dp,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-16-seed2,uncommitted,crs_top,3_place,-111.6,-220.2,2.6,n/a,n/a,12132.1,64456
+top-16-seed3,uncommitted,crs_top,3_place,-133.2,-7869.7,2.6,n/a,n/a,12184.2,65128
+top-16-spreading-off-seed1,uncommitted,crs_top,3_place,-28.9,-68.6,2.8,n/a,n/a,12096.3,64006
+top-16-spreading-off-seed2,uncommitted,crs_top,3_place,-111.6,-220.2,2.6,n/a,n/a,12132.1,64456
+top-16-spreading-off-seed3,uncommitted,crs_top,3_place,-21.5,-72.2,3.3,n/a,n/a,12179.7,64142
+top-17-anchors-seed1,uncommitted,crs_top,3_place,71.2,0.0,2.8,n/a,n/a,12217.7,64605
+top-17-anchors-seed2,uncommitted,crs_top,3_place,22.8,0.0,2.8,n/a,n/a,12290.4,64958
+top-17-anchors-seed3,uncommitted,crs_top,3_place,-70.8,-70.8,2.8,n/a,n/a,12194.1,64565
+top-17-anchors-spreading-off-seed3,uncommitted,crs_top,3_place,23.4,0.0,2.6,n/a,n/a,12200.9,64533
+top-17-anchors-spreading-off-seed4,uncommitted,crs_top,3_place,49.7,0.0,3.0,n/a,n/a,12234.0,65081
+top-17-anchors-spreading-off-seed5,uncommitted,crs_top,3_place,-39.5,-66.8,3.0,n/a,n/a,12169.6,64579
+top-17-anchors-lane-order-seed1,uncommitted,crs_top,3_place,52.7,0.0,3.1,n/a,n/a,12474.1,67753
+top-17-anchors-lane-order-seed2,uncommitted,crs_top,3_place,40.7,0.0,2.7,n/a,n/a,12156.1,64140
+top-17-anchors-lane-order-seed3,uncommitted,crs_top,3_place,-444.8,-1814.4,2.8,n/a,n/a,12295.3,65429
+top-17-anchors-lane-order-seed4,uncommitted,crs_top,3_place,17.7,0.0,2.6,n/a,n/a,12175.9,64284
+top-17-anchors-lane-order-seed5,uncommitted,crs_top,3_place,-16.0,-16.0,2.7,n/a,n/a,12337.0,65158
+top-17-anchors-cell-pitch-seed1,uncommitted,crs_top,3_place,-174.6,-295.9,2.7,n/a,n/a,12271.0,64791
+top-18-center-172-seed1,uncommitted,crs_top,3_place,-21.2,-202.9,2.7,n/a,n/a,12158.2,64540
+top-18-center-172-seed3,uncommitted,crs_top,3_place,17.7,0.0,2.7,n/a,n/a,12093.0,63710
+top-18-center-172-spreading-off-seed1,uncommitted,crs_top,3_place,24.8,0.0,2.9,n/a,n/a,12131.9,63933
+top-18-center-172-spreading-off-seed2,uncommitted,crs_top,3_place,29.3,0.0,2.5,n/a,n/a,12154.1,64083
+top-18-center-172-spreading-off-seed3,uncommitted,crs_top,3_place,17.7,0.0,2.7,n/a,n/a,12093.0,63710
+top-18-center-172-spreading-off-seed4,uncommitted,crs_top,3_place,24.0,0.0,2.7,n/a,n/a,12149.3,63653
+top-18-center-172-spreading-off-seed5,uncommitted,crs_top,3_place,-13.5,-13.5,2.7,n/a,n/a,12140.1,63800
+top-19-center-192-seed1,uncommitted,crs_top,3_place,20.0,0.0,3.3,n/a,n/a,12109.7,63955
+top-19-center-192-seed2,uncommitted,crs_top,3_place,17.2,0.0,3.4,n/a,n/a,12186.2,64851
+top-19-center-192-seed3,uncommitted,crs_top,3_place,18.7,0.0,3.2,n/a,n/a,12120.1,64102
+top-19-center-192-seed4,uncommitted,crs_top,3_place,18.6,0.0,2.9,n/a,n/a,12218.0,64639
+top-19-center-192-seed5,uncommitted,crs_top,3_place,21.4,0.0,3.3,n/a,n/a,12143.6,64137
+top-19-center-192-spreading-off-seed1,uncommitted,crs_top,3_place,20.0,0.0,3.3,n/a,n/a,12109.7,63955
+top-19-center-192-spreading-off-seed2,uncommitted,crs_top,3_place,17.2,0.0,3.4,n/a,n/a,12186.2,64851
+top-19-center-192-spreading-off-seed3,uncommitted,crs_top,3_place,18.7,0.0,3.2,n/a,n/a,12120.1,64102
+top-19-center-192-spreading-off-seed4,uncommitted,crs_top,3_place,17.2,0.0,3.2,n/a,n/a,12159.5,64239
+top-19-center-192-spreading-off-seed5,uncommitted,crs_top,3_place,21.4,0.0,3.3,n/a,n/a,12143.6,64137
+top-19-center-192-no-anchors-seed1,uncommitted,crs_top,3_place,-49.1,-49.1,3.0,n/a,n/a,12155.8,64563
+top-19-center-192-no-anchors-seed2,uncommitted,crs_top,3_place,-7.4,-24.7,3.2,n/a,n/a,12189.8,64531
+early-01-lane,uncommitted,crs_lane,early,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+early-01-lane-shift-budgets,uncommitted,crs_lane,early,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+early-01-top,uncommitted,crs_top,early,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+early-01-top-typical-view,uncommitted,crs_top,early,n/a,n/a,n/a,n/a,n/a,n/a,n/a

@@ -63,6 +63,7 @@ def tcl_list(text):
 def read_lefs(paths):
     macros = {}
     name = None
+    pin = None
     for path in paths:
         for line in open(path):
             words = line.split()
@@ -70,7 +71,11 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"class": "", "size": (0.0, 0.0)}
+                macros[name] = {"class": "", "size": (0.0, 0.0), "directions": {}}
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                macros[name]["directions"][pin] = words[1]
             elif name and words[0] == "CLASS":
                 macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
@@ -104,7 +109,9 @@ def read_def(path):
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry)
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        pin = {"net": match.group(2), "use": use.group(1) if use else "SIGNAL", "layer": None, "at": None}
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
+        pin = {"net": match.group(2), "use": use.group(1) if use else "SIGNAL", "layer": None, "at": None,
+               "direction": direction.group(1) if direction else "INPUT"}
         if layer:
             pin["layer"] = layer.group(1)
         if place:
@@ -251,6 +258,62 @@ def main():
 
     # pins
     plan = [tcl_list(region) for region in tcl_list(config["PIN_PLAN"])]
+    net_of = {(inst, term): net for net, terms in design["nets"].items() for inst, term in terms}
+    masters = {part["master"] for part in blocks.values()}
+
+    def port_blocks(name):
+        """Blocks that a port reaches through buffers and inverters: the drivers of an output, the loads of an input."""
+        output = design["pins"][name]["direction"] == "OUTPUT"
+        wanted, entry, leave = ("OUTPUT", "Y", "A") if output else ("INPUT", "A", "Y")
+        found, seen, pending = set(), set(), [design["pins"][name]["net"]]
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, term in design["nets"].get(net, []):
+                if inst in blocks:
+                    if macros[blocks[inst]["master"]]["directions"].get(term) == wanted:
+                        found.add(inst)
+                elif term == entry and design["components"].get(inst, {}).get("master", "").startswith(("BUF", "HB", "INV")):
+                    following = net_of.get((inst, leave))
+                    if following:
+                        pending.append(following)
+        return found
+
+    def center_stretch():
+        """The widest stretch between two placed blocks."""
+        boxes = sorted(box(part) for part in blocks.values())
+        gaps = [(following[0] - part[2], part[2], following[0]) for part, following in zip(boxes, boxes[1:])]
+        return max(gaps)[1:] if gaps else None
+
+    def region_of(name):
+        """The first region of PIN_PLAN that holds a port, as (edge, start, end) shares of that edge."""
+        for item in plan:
+            patterns = item[4:] if item[1] == "center" else item[3:]
+            if not any(tcl_match(name, pattern) for pattern in patterns):
+                continue
+            if item[1] == "over":
+                owner = item[2].replace("\\", "")
+                if owner not in blocks:
+                    if item[2] not in masters:
+                        return f"PIN_PLAN names {item[2]}, which the layout lacks"
+                    owners = [block for block in port_blocks(name) if blocks[block]["master"] == item[2]]
+                    if not owners:
+                        continue
+                    owner = owners[0]
+                x0, _, x1, _ = box(blocks[owner])
+                return item[0], x0 / die[2], x1 / die[2]
+            if item[1] == "center":
+                stretch = center_stretch()
+                if stretch is None:
+                    return "PIN_PLAN has a center region, but the layout has fewer than two blocks"
+                low, high = stretch
+                return (item[0], (low + float(item[2]) * (high - low)) / die[2],
+                        (low + float(item[3]) * (high - low)) / die[2])
+            return item[0], float(item[1]), float(item[2])
+        return f"pin {name} has no region in PIN_PLAN"
+
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             if pin["layer"] and pin["layer"] != target["supply_pin_layer"]:
@@ -262,19 +325,11 @@ def main():
         x, y = pin["at"]
         edges = {"left": abs(x - die[0]) < 0.5, "right": abs(x - die[2]) < 0.5,
                  "bottom": abs(y - die[1]) < 0.5, "top": abs(y - die[3]) < 0.5}
-        region = next((item for item in plan if any(tcl_match(name, pattern) for pattern in item[3:])), None)
-        if region is None:
-            misses.append(f"pin {name} has no region in PIN_PLAN")
+        region = region_of(name)
+        if isinstance(region, str):
+            misses.append(region)
             continue
-        if region[1] == "over":
-            owner = blocks.get(region[2].replace("\\", ""))
-            if owner is None:
-                misses.append(f"PIN_PLAN names {region[2]}, which the layout lacks")
-                continue
-            edge, start, end = region[0], box(owner)[0] / die[2], box(owner)[2] / die[2]
-            region = region[:1] + ["", ""] + region[3:]
-        else:
-            edge, start, end = region[0], float(region[1]), float(region[2])
+        edge, start, end = region
         if "inner_edge" in target and edge != target["inner_edge"]:
             misses.append(f"PIN_PLAN puts {name} on the {edge} edge, not the inner edge")
         length = (die[3] - die[1]) if edge in ("left", "right") else (die[2] - die[0])

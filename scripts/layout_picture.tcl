@@ -12,4 +12,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}] $::env(IMAGE_FILE)
+# IMAGE_AREA, in um, shows a part of the die, such as the strip's center
+set options [list -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]]
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  lappend options -area $::env(IMAGE_AREA)
+}
+save_image {*}$options $::env(IMAGE_FILE)

@@ -34,32 +34,28 @@ export LAYER_PARASITICS_FILE = $(TECH_LAYER_PARASITICS_FILE)
 export FASTROUTE_TCL = $(TECH_FASTROUTE_TCL)
 
 # floorplan
-# eight lanes of 145.152 um, six channels of 11.904 um and a center of 153.6 um, with 5.96 um at
-# each end for the ring pins' buffers; the lanes' 121.5 um and a row height above and below
-# the center holds about 9,700 um2 of cells after scan insertion, the framer 7,200 of them
-export DIE_AREA = 0 0 1398.168 124.200
-export CORE_AREA = 0 0.270 1398.168 123.930
+# seven lanes of 145.152 um, five channels of 11.904 um and a center of 192 um between the west
+# and east lanes, with about 6 um at each end for the ring pins' buffers; the lanes' 121.5 um and
+# a row height above and below. the center holds 9,250 um2 of cells after placement, 39 % of it;
+# at 153.6 um (50 %) the framer's staging queues spilled into the lane channels in some
+# placements, and at 172.8 um (44 %) one placement in five still missed
+export DIE_AREA = 0 0 1279.584 124.200
+export CORE_AREA = 0 0.270 1279.584 123.930
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_ENABLE = scan_en
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-# each lane's scan pins stand over it, so that its chains reach the ports within the port budget;
-# of two regions that name a port the first holds it
-export PIN_PLAN = {top over g_lane\[0\].u_lane scan_in\[0\] scan_in\[1\] scan_in\[2\] scan_in\[3\] scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\]} \
-	{top over g_lane\[1\].u_lane scan_in\[4\] scan_in\[5\] scan_in\[6\] scan_in\[7\] scan_out\[4\] scan_out\[5\] scan_out\[6\] scan_out\[7\]} \
-	{top over g_lane\[2\].u_lane scan_in\[8\] scan_in\[9\] scan_in\[10\] scan_in\[11\] scan_out\[8\] scan_out\[9\] scan_out\[10\] scan_out\[11\]} \
-	{top over g_lane\[3\].u_lane scan_in\[12\] scan_in\[13\] scan_in\[14\] scan_in\[15\] scan_out\[12\] scan_out\[13\] scan_out\[14\] scan_out\[15\]} \
-	{top over g_lane\[4\].u_lane scan_in\[16\] scan_in\[17\] scan_in\[18\] scan_in\[19\] scan_out\[16\] scan_out\[17\] scan_out\[18\] scan_out\[19\]} \
-	{top over g_lane\[5\].u_lane scan_in\[20\] scan_in\[21\] scan_in\[22\] scan_in\[23\] scan_out\[20\] scan_out\[21\] scan_out\[22\] scan_out\[23\]} \
-	{top over g_lane\[6\].u_lane scan_in\[24\] scan_in\[25\] scan_in\[26\] scan_in\[27\] scan_out\[24\] scan_out\[25\] scan_out\[26\] scan_out\[27\]} \
-	{top over g_lane\[7\].u_lane scan_in\[28\] scan_in\[29\] scan_in\[30\] scan_in\[31\] scan_out\[28\] scan_out\[29\] scan_out\[30\] scan_out\[31\]} \
-	{top 0.44 0.56 rec_* core_* scan_*} {bottom 0.445 0.555 col_*} {left 0.00 1.00 ring_*}
+# each lane's scan pins stand over it, so that its chains reach the ports within the port budget,
+# and the record and column pins stand over the center; of two regions that name a port the first
+# holds it
+export PIN_PLAN = {top over crs_lane scan_in* scan_out*} {top center 0.0 1.0 rec_* core_* scan_*} \
+	{bottom center 0.0 1.0 col_*} {left 0.00 1.00 ring_*}
 
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export LANE_CHANNEL = 11.904
-export CENTER_WIDTH = 153.6
+export CENTER_WIDTH = 192.0
 export LANE_GRID = 0.192
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -79,9 +75,17 @@ export PDN_MACRO_CONNECTS = {crs_lane {M5 M8}}
 
 # placement
 export PLACE_DENSITY = 0.65
+# the gatherer's queues belong in the center, where their heads drive the column pins
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/anchors.tcl
+export CENTER_CAPTURE = u_gatherer
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
-export SCAN_CHAINS = {core_clk 4 32} {ring_clk 1 36}
+export SCAN_CHAINS = {core_clk 4 -5} {ring_clk 1 -1}
 export SCAN_ROW_PITCH = 2.16
+# a chain that walked whole rows would cross every lane on each row, and its wire would load a
+# functional output on each crossing; it keeps to one stretch between lanes at a time, and the
+# few long hops left get a buffer
+export SCAN_BETWEEN_BLOCKS = 1
+export SCAN_HOP_BUFFER = BUFx2_ASAP7_75t_L 20
 export SCAN_SYNC_FIRST = *_sync.stage*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 export PLACE_SETUP_MARGIN = 40

@@ -79,21 +79,25 @@ if {[llength $record]} {
 # lanes of the strip
 # west copies are mirrored (MY) so that every inner edge faces the center, which holds the
 # framer, gatherer and ring master; each channel holds the slices and repeaters of its lane
-# positions keep to LANE_GRID, on which the mirrored copies' pins stay on the tracks
+# the row of lanes, channels and center stands in the middle of the die, with its positions on
+# LANE_GRID, where the mirrored copies' pins stay on the tracks
 set lanes [macros_of crs_lane]
 if {[llength $lanes]} {
   lassign [macro_size crs_lane] lane_width lane_height
   set grid $::env(LANE_GRID)
-  set west [expr {([llength $lanes] + 1) / 2}]
+  set count [llength $lanes]
+  set west [expr {($count + 1) / 2}]
+  set center [expr {ceil($::env(CENTER_WIDTH) / $grid - 1e-6) * $grid}]
   set step [expr {$lane_width + $::env(LANE_CHANNEL)}]
-  set middle [expr {($left + $right) / 2}]
-  set west_end [expr {floor(($middle - $::env(CENTER_WIDTH) / 2.0) / $grid + 1e-6) * $grid}]
-  set east_start [expr {ceil(($middle + $::env(CENTER_WIDTH) / 2.0) / $grid - 1e-6) * $grid}]
+  set row_width [expr {$count * $lane_width + ($count - 2) * $::env(LANE_CHANNEL) + $center}]
+  set start [expr {floor(($left + $right - $row_width) / 2 / $grid + 1e-6) * $grid}]
+  set east_start [expr {$start + $west * $step - $::env(LANE_CHANNEL) + $center}]
+  if {$start < $left} { error "macros: $count lanes and the center need $row_width um" }
   set y [expr {round((($bottom + $top) / 2 - $lane_height / 2) / $grid) * $grid}]
   foreach inst $lanes {
     if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> k]} { error "macros: no lane index in [$inst getName]" }
     if {$k < $west} {
-      place_block $inst [expr {$west_end - $lane_width - ($west - 1 - $k) * $step}] $y MY
+      place_block $inst [expr {$start + $k * $step}] $y MY
     } else {
       place_block $inst [expr {$east_start + ($k - $west) * $step}] $y R0
     }

@@ -2,13 +2,47 @@
 # SCAN_CHAINS holds {clock chains first_bit} for each clock: its scan flops are cut into that many
 # horizontal bands of equal count, each walked in rows of SCAN_ROW_PITCH um, alternately east and
 # west, from the end nearest the scan pins. chain k runs from scan_in[first_bit + k] to
-# scan_out[first_bit + k]. A synchronizer's first stage (SCAN_SYNC_FIRST) is followed by the flop
-# that it feeds, so that its output reaches nothing but the second stage
+# scan_out[first_bit + k]; a negative first_bit counts from the end of the scan bus. A
+# synchronizer's first stage (SCAN_SYNC_FIRST) is followed by the flop that it feeds, so that its
+# output reaches nothing but the second stage
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set pitch [expr {round($::env(SCAN_ROW_PITCH) * 1000)}]
 set pins_west [expr {[info exists ::env(SCAN_PINS_EAST)] ? 0 : 1}]
 set sync_first [expr {[info exists ::env(SCAN_SYNC_FIRST)] ? $::env(SCAN_SYNC_FIRST) : {}}]
+
+# walks between blocks
+# with SCAN_BETWEEN_BLOCKS each band is walked one stretch between placed blocks at a time, from
+# west to east, so that a chain crosses each block once a band, not once a row
+set edges {}
+if {[info exists ::env(SCAN_BETWEEN_BLOCKS)] && $::env(SCAN_BETWEEN_BLOCKS)} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+  set edges [lsort -integer $edges]
+}
+
+# long hops
+# SCAN_HOP_BUFFER holds {master length}: a hop longer than length um is driven by a buffer beside
+# the flop that launches it, so that the scan wire does not load that flop's functional output
+set hop_master {}
+set hop_limit 0
+if {[info exists ::env(SCAN_HOP_BUFFER)]} {
+  lassign $::env(SCAN_HOP_BUFFER) hop_name hop_length
+  set hop_master [[ord::get_db] findMaster $hop_name]
+  if {$hop_master eq "NULL"} { error "scan: no master $hop_name" }
+  set hop_limit [expr {round($hop_length * 1000)}]
+}
+set hops 0
+
+proc stretch_of {x edges} {
+  set index 0
+  foreach edge $edges {
+    if {$x >= $edge} { incr index }
+  }
+  return $index
+}
 
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -35,8 +69,10 @@ proc output_net {inst} {
 
 set stitched 0
 set report {}
+set scan_bits [llength [get_ports scan_in*]]
 foreach chain_set $::env(SCAN_CHAINS) {
   lassign $chain_set clock count first
+  if {$first < 0} { set first [expr {$scan_bits + $first}] }
 
   # flops of the clock
   set flops {}
@@ -56,7 +92,8 @@ foreach chain_set $::env(SCAN_CHAINS) {
     # serpentine through the band
     set rows {}
     foreach flop $band {
-      dict lappend rows [expr {[lindex $flop 2] / $pitch}] $flop
+      set stretch [stretch_of [lindex $flop 1] $edges]
+      dict lappend rows [expr {$stretch * 100000 + [lindex $flop 2] / $pitch}] $flop
     }
     set order {}
     set west_first $pins_west
@@ -86,9 +123,27 @@ foreach chain_set $::env(SCAN_CHAINS) {
     # stitch
     set bit [expr {$first + $k}]
     set net [port_net scan_in\[$bit\]]
+    set previous {}
     foreach inst $order {
+      if {$previous ne "" && $hop_limit > 0} {
+        lassign [$previous getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > $hop_limit} {
+          set buffer [odb::dbInst_create $block $hop_master scan_hop_[incr hops]]
+          $buffer setLocation $x0 $y0
+          $buffer setPlacementStatus PLACED
+          foreach term [$buffer getITerms] {
+            if {[$term isInputSignal]} { $term connect $net }
+          }
+          set net [odb::dbNet_create $block scan_hop_$hops]
+          foreach term [$buffer getITerms] {
+            if {[$term isOutputSignal]} { $term connect $net }
+          }
+        }
+      }
       [$inst findITerm SI] connect $net
       set net [output_net $inst]
+      set previous $inst
     }
     set out [$block findBTerm scan_out\[$bit\]]
     set tie [$out getNet]
@@ -122,4 +177,4 @@ while {$again} {
 }
 
 puts [join $report \n]
-puts "scan: $stitched flops stitched, $removed unloaded ties and buffers removed"
+puts "scan: $stitched flops stitched, $hops long hops buffered, $removed unloaded ties and buffers removed"
