@@ -41,6 +41,7 @@ step lane-placement make place LEVEL=crs_lane
 step lane-floorplan-check make floorplan-check LEVEL=crs_lane
 step floorplan-check-bad-input make floorplan-check-bad
 step flow-checks-bad-input make flow-checks-bad LEVEL=crs_lane
+step supply-check-bad-input make flow-checks-bad-supply LEVEL=crs_lane
 step lane-equivalence make eqcheck LEVEL=crs_lane
 signoff_step lane-early signoff/crs_lane.toml --early "$lane_def" --out build/signoff/ci_lane_early
 step top-synthesis make synth LEVEL=crs_top

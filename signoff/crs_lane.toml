@@ -1,4 +1,3 @@
-name = "crs_lane"
 include = "signoff/crs_lane.limits.toml"
 design = "designs/crs_lane.json"
 
