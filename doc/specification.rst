@@ -200,22 +200,28 @@ Floorplan
 ---------
 
 The strip lies between the host DMA block (north) and the column encoder
-(south). Its first estimate is 1,065 x 124 um. Lanes 0 to 3 stand west of the
-center logic and lanes 4 to 7 east of it, in one row, with 12 um channels between
-neighbours. The center is about 96 um wide. With each partition core about 112 um
-wide, the end lanes lie about 500 um from the center:
-``96 / 2 + 4 x 12 + 3.5 x 112 = 488`` um to the end lane's middle. The west copies
+(south). The plan's first estimate, for 8 lanes, was 1,065 x 124 um with a 96 um
+center and 112 x 116 um partitions. The placed strip is 1,279.6 x 124.2 um (run
+``top-19`` in ``runs/``). Lanes 0 to 3 stand west of the center logic and lanes
+4 to 6 east of it, in one row, with 11.9 um channels between neighbours. Each
+partition is 145.2 x 121.5 um, since at 112 um its cells would have filled about
+67% of the free core before scan. The center is 192 um wide: at 153.6 um its
+staging queues spilled into the channels and placed slack varied from +71 to
+-445 ps between seeds. The end lane's middle then lies
+``192 / 2 + 4 x 11.9 + 3.5 x 145.2 = 652`` um from the center. The west copies
 are placed mirrored (MY), so every copy's inner edge faces the center. All signal
 and clock pins of the partition lie on that inner edge. The framer sits at the
 north of the center next to the record pins, the gatherer at the south next to
 the column pins, and the ring master between them. The ring ports are on the west
-edge and run over the west lanes to the center.
+edge and run over the west lanes to the center. The scan pins of each lane stand
+on the strip's north edge above that lane, because from the north center the end
+lanes' scan outputs missed the 450 ps output budget of the functional mode.
 
 Each bus slice, each reset pipeline flop and each repeater of the links, credits,
 ring and clock trunk stands in the channel next to the lane that it serves, or in
 the center for lanes 3 and 4, since no top cell can stand over a partition. The
 internal ring runs from the master through lanes 3, 2, 1 and 0, back to the
-center, through lanes 4 to 7, and back, with one flop per stop.
+center, through lanes 4 to 6, and back, with one flop per stop.
 
 Inside a partition the four record SRAMs stand in a row along the north edge as
 two facing pairs, the even pair and the odd pair, with a 10 um pin channel inside
@@ -249,7 +255,7 @@ Item                        Budget
 Period                      1,000 ps at SS, 0.63 V, 100 C; 30 ps setup and 8 ps hold uncertainty; 5% OCV; hold also at FF
 SRAM read                   218 ps clock to output in the typical-only view, derated 10% to 240 ps, leaves about 650 ps of logic after setup and uncertainty
 Strip ports                 Input delay 400 ps on records, output delay 450 ps on columns, ring ports 5 ns
-Partition edge              A top path from its flop to a partition port crosses at most about 500 um of buffered M6 or M7 wire, about 250 ps
+Partition edge              A top path from its flop to a partition port crosses at most about 600 um of buffered M6 or M7 wire (lane 0's link to the gatherer), about 300 ps
 Partition ports             Input and output delay 600 ps at the partition, leaving 370 ps inside it for the flop next to each pin
 Occurs-depending-on count   8 cycles from the count's line read to the first offset that uses it
 Skew                        100 ps between any two core_clk registers of the strip
@@ -261,10 +267,11 @@ Throughput                  8 x LANES bytes of record per cycle on fixed layouts
 ==========================  ========================================================================
 
 The partition port budget follows from the partition edge. A top path leaves its
-flop about 50 ps after the clock, crosses at most 250 ps of wire and repeaters,
+flop about 50 ps after the clock, crosses at most 300 ps of wire and repeaters,
 and meets the partition pin before 350 ps. The partition's input delay of 600 ps
 leaves that path 250 ps of margin for clock skew between the levels and for
-detours. The same holds for outputs in the other direction.
+detours. The same holds for outputs in the other direction. Most top paths are
+much shorter, since each lane's bus slice stands in the channel next to it.
 
 Verification
 ------------
