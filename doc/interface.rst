@@ -476,6 +476,30 @@ ENABLE high returns such a credit at once, and the framer hands it back again
 later. Release batches do not move the rotation, and when RUN rises dealing
 resumes at the next position.
 
+Requests that meet
+------------------
+
+=====================================================  =================================================
+Case                                                   Outcome
+=====================================================  =================================================
+Ring write to PROGRAM, FIELDS or COLUMNS of a lane     Refused with status 1, nothing changes
+that is not idle or has ENABLE set
+Ring write of ENABLE = 0 to a running lane             Taken. The lane returns no further credit and
+                                                       finishes every batch it has been dealt
+Program load while records are in flight               Refused with status 1 until the lane is idle with
+                                                       ENABLE low (see `Run, stop and drain`_)
+A lane's credit pulse and the start of a batch for     Both count: the framer's credit count for the
+that lane in the same cycle                            lane is unchanged
+An error and a ring write that clears the same         The error is kept
+ERRORS bit in the same cycle
+Two requests for one stop, the second arriving         The second is passed on as busy
+while the first is pending
+Both resets together                                   As each alone; the ring stop passes and answers
+                                                       nothing until 2 ``ring_clk`` cycles after the
+                                                       later release, and answers with status 1 until
+                                                       3 ``ring_clk`` cycles after ``core_rst_n`` rises
+=====================================================  =================================================
+
 Resets
 ------
 
