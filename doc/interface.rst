@@ -438,18 +438,18 @@ every lane's credits are back at the framer and the gatherer is empty.
 Lane registers (units 1 to LANES)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============  ========  =====  =====  ==========================================
-Address        Name      Type   Reset  Fields
-=============  ========  =====  =====  ==========================================
-0x000-0x0FF    PROGRAM   rw     (none) Descriptor ``i``: bits 31:0 at ``2i``, bits 63:32 at ``2i+1``
-0x100          CONTROL   rw     0      [0] ENABLE
-0x101          FIELDS    rw     0      [7:0] descriptors in the program, 1 to 128
-0x102          COLUMNS   rw     0      [11:0] columns, 1 to 4,095
-0x103          STATUS    ro     1      [0] IDLE, [1] ENABLED
-0x104          ERRORS    rw1c   0      [0] BOUNDS, [1] DIGIT, [2] SIGN, [3] OVERFLOW, [4] ODO, [5] PROGRAM
-0x105          RECORDS   ro     0      Records walked since the core reset
-0x106          LANE_ID   ro     pin    [2:0] ``lane_id``
-=============  ========  =====  =====  ==========================================
+=============  ========  =====  ======  ==========================================
+Address        Name      Type   Reset   Fields
+=============  ========  =====  ======  ==========================================
+0x000-0x0FF    PROGRAM   rw     (none)  Descriptor ``i``: bits 31:0 at ``2i``, bits 63:32 at ``2i+1``
+0x100          CONTROL   rw     0       [0] ENABLE
+0x101          FIELDS    rw     0       [7:0] descriptors in the program, 1 to 128
+0x102          COLUMNS   rw     0       [11:0] columns, 1 to 4,095
+0x103          STATUS    ro     1       [0] IDLE, [1] ENABLED
+0x104          ERRORS    rw1c   0       [0] BOUNDS, [1] DIGIT, [2] SIGN, [3] OVERFLOW, [4] ODO, [5] PROGRAM
+0x105          RECORDS   ro     0       Records walked since the core reset
+0x106          LANE_ID   ro     pin     [2:0] ``lane_id``
+=============  ========  =====  ======  ==========================================
 
 A write to PROGRAM at an even address is held in the lane. The write at the next
 odd address stores the held bits and the new bits as one descriptor. A PROGRAM
@@ -479,26 +479,26 @@ resumes at the next position.
 Requests that meet
 ------------------
 
-=====================================================  =================================================
-Case                                                   Outcome
-=====================================================  =================================================
-Ring write to PROGRAM, FIELDS or COLUMNS of a lane     Refused with status 1, nothing changes
-that is not idle or has ENABLE set
-Ring write of ENABLE = 0 to a running lane             Taken. The lane returns no further credit and
-                                                       finishes every batch it has been dealt
-Program load while records are in flight               Refused with status 1 until the lane is idle with
-                                                       ENABLE low (see `Run, stop and drain`_)
-A lane's credit pulse and the start of a batch for     Both count: the framer's credit count for the
-that lane in the same cycle                            lane is unchanged
-An error and a ring write that clears the same         The error is kept
-ERRORS bit in the same cycle
-Two requests for one stop, the second arriving         The second is passed on as busy
-while the first is pending
-Both resets together                                   As each alone; the ring stop passes and answers
-                                                       nothing until 2 ``ring_clk`` cycles after the
-                                                       later release, and answers with status 1 until
-                                                       3 ``ring_clk`` cycles after ``core_rst_n`` rises
-=====================================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Ring write to PROGRAM, FIELDS or COLUMNS of a lane that is not idle or has ENABLE set
+     - Refused with status 1, and nothing changes
+   * - Ring write of ENABLE = 0 to a running lane
+     - Taken. The lane returns no further credit and finishes every batch it has been dealt
+   * - Program load while records are in flight
+     - Refused with status 1 until the lane is idle with ENABLE low (see `Run, stop and drain`_)
+   * - A lane's credit pulse and the start of a batch for that lane in the same cycle
+     - Both count, so the framer's credit count for the lane is unchanged
+   * - An error and a ring write that clears the same ERRORS bit in the same cycle
+     - The error is kept
+   * - Two requests for one stop, the second arriving while the first is pending
+     - The second is passed on as busy
+   * - Both resets together
+     - As each alone. The ring stop passes and answers nothing until 2 ``ring_clk`` cycles after the later release, and answers with status 1 until 3 ``ring_clk`` cycles after ``core_rst_n`` rises
 
 Resets
 ------

@@ -41,13 +41,13 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``crs_sram_256x128`
 ``crs_reset_sync``. Every macro is single-port with a registered read of one
 cycle.
 
-==================  ==============  =======  ======================================
-Macro               Size (um)       Per lane Use
-==================  ==============  =======  ======================================
-fakeram_256x128     16.72 x 84.0    4        Record buffer: ping even, ping odd, pong even, pong odd
-fakeram7_128x64     16.72 x 21.6    1        Program store
-fakeram_256x64      16.72 x 42.0    2        Column chunks in ping-pong
-==================  ==============  =======  ======================================
+==================  ==============  ========  ======================================
+Macro               Size (um)       Per lane  Use
+==================  ==============  ========  ======================================
+fakeram_256x128     16.72 x 84.0    4         Record buffer: ping even, ping odd, pong even, pong odd
+fakeram7_128x64     16.72 x 21.6    1         Program store
+fakeram_256x64      16.72 x 42.0    2         Column chunks in ping-pong
+==================  ==============  ========  ======================================
 
 Seven lanes hold 49 macros. The kit has no simulation model for
 fakeram7_128x64, and its models of the other two OR each write into the old word,
