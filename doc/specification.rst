@@ -104,16 +104,16 @@ gatherer's five-word queue per lane (about 5,400 registers). The lane count was
 then set to the value within 6 to 8 that comes nearest the planned 218,000
 cells in all:
 
-=======  =======================  ============
+=======  ========================  ============
 LANES    Cells at first synthesis  From 218,000
-=======  =======================  ============
-6        193,798                  -11%
-7        222,152                  +2%
-8        250,600                  +15%
-=======  =======================  ============
+=======  ========================  ============
+6        193,798                   -11%
+7        222,152                   +2%
+8        250,600                   +15%
+=======  ========================  ============
 
-With 16-beat staging queues the center has 49,222 cells at 7 lanes, and the strip
-231,700. The throughput falls in proportion to the lanes, to 56 bytes per cycle.
+With 16-beat staging queues the center has 49,265 cells at 7 lanes, and the lane
+26,329 on the present RTL, 233,600 in all. The throughput falls in proportion to the lanes, to 56 bytes per cycle.
 
 Throughput
 ----------
