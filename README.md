@@ -71,7 +71,7 @@ for their versions and the step each one runs).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers and package, `lane/`, `top/` |
 | `sim/` | Simulation models of the SRAM macros and the clock-gate cell |
 | `model/` | Reference model |
