@@ -381,6 +381,8 @@ def field_error(descriptor):
         return True
     if kind in (CHAR, SBIN, UBIN) and descriptor['scale']:
         return True
+    if descriptor['scale'] > 9:
+        return True
     return False
 
 

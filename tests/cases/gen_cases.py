@@ -422,6 +422,36 @@ def case_occurs():
         data += garbage(rng, reclen - len(data))
         records.append(data)
     case.add_file(fixed_beats(records), m.MODE_FIXED, reclen, program)
+
+    # elements of 9 and 12 fields
+    element = [(KINDS[n % 5], 2 + n % 3, 0, 0, 0) for n in range(9)]
+    wide = [(KINDS[(n + 2) % 5], 1 + n % 4, 0, 0, 0) for n in range(12)]
+    element_length = sum(length for _, length, _, _, _ in element)
+    wide_length = sum(length for _, length, _, _, _ in wide)
+    descriptors = [m.field(m.ZONED, 2, count=True, column=0),
+                   m.group(element_length, 3, 9, column_stride=9)]
+    descriptors += element_descriptors(element, 1)
+    descriptors += [m.group(wide_length, 4, 12, odo=True, depending_on=0, column_stride=12)]
+    descriptors += element_descriptors(wide, 28)
+    program = m.Program(descriptors, 76)
+    reclen = 2 + 3 * element_length + 4 * wide_length
+    records = []
+    for number in range(40):
+        count = number % 5
+        data = m.zoned(count, 2)
+        data += b''.join(element_bytes(rng, element, element_length) for _ in range(3))
+        data += b''.join(element_bytes(rng, wide, wide_length) for _ in range(min(count, 4)))
+        data += garbage(rng, reclen - len(data))
+        records.append(data)
+    case.add_file(fixed_beats(records), m.MODE_FIXED, reclen, program, ready=5)
+
+    # one record a batch and a column port that is seldom ready, so that every lane
+    # holds several finished batches behind the one it sends
+    program = m.Program([m.field(m.ZONED, 3, 5, 0, column=0),
+                         m.field(m.SBIN, 2, 240, 0, column=1)], 2)
+    records = [garbage(rng, 5) + random_field(rng, m.ZONED, 3) + garbage(rng, 240)
+               + random_field(rng, m.SBIN, 2) + garbage(rng, 7) for _ in range(210)]
+    case.add_file(fixed_beats(records), m.MODE_FIXED, 257, program, ready=1)
     return case
 
 
@@ -489,6 +519,25 @@ def case_decimal():
         assert len(data) == reclen
         records.append(bytes(data))
     case.add_file(fixed_beats(records), m.MODE_FIXED, reclen, program)
+
+    # a digit above 9 in each digit nibble of packed fields of 10 and 6 bytes, every
+    # batch holding the shorter field's every nibble
+    program = m.Program([m.field(m.PACKED, 10, 0, 1, column=0),
+                         m.field(m.PACKED, 6, 2, 0, column=1)], 2)
+    records = []
+    for number in range(18 * 6):
+        nibble = 1 + number % 18
+        bad = 0xA + number // 18
+        wide = bytearray(m.packed(123456789012345678 % 10 ** 18, 10))
+        wide[9 - nibble // 2] = (wide[9 - nibble // 2] & (0x0F if nibble % 2 else 0xF0)
+                                 | (bad << 4 if nibble % 2 else bad))
+        short = bytearray(m.packed(31415926535 % 10 ** 11, 6))
+        place = 1 + number % 11
+        high = 0xC + number % 4
+        short[5 - place // 2] = (short[5 - place // 2] & (0x0F if place % 2 else 0xF0)
+                                 | (high << 4 if place % 2 else high))
+        records.append(bytes(wide) + garbage(rng, 2) + bytes(short) + garbage(rng, 14))
+    case.add_file(fixed_beats(records), m.MODE_FIXED, 32, program)
     return case
 
 
@@ -659,6 +708,24 @@ def case_errors():
     records = [fault_record(rng, m.zoned(2, 2), n) for n in range(11)]
     stream = b''.join(records) + fault_record(rng, m.zoned(1, 2))[:50]
     case.add_file(m.beats_from_bytes(stream), m.MODE_FIXED, FAULT_RECORD, program)
+
+    # an odo group that names a count taken only after it, so every record must see it as
+    # not yet taken, also when an earlier record took it
+    program = m.Program([m.field(m.ZONED, 2, column=0),
+                         m.group(2, 3, 1, odo=True, depending_on=3, column_stride=1),
+                         m.field(m.ZONED, 2, column=1),
+                         m.field(m.ZONED, 2, 20, 1, count=True, column=4),
+                         m.field(m.ZONED, 2, column=5)], 6)
+    records = []
+    for number in range(120):
+        data = bytearray(garbage(rng, 32))
+        data[0:2] = m.zoned(number % 4, 2)
+        for n in range(3):
+            data[2 + 2 * n:4 + 2 * n] = random_field(rng, m.ZONED, 2)
+        data[20:22] = m.zoned(number % 4, 2)
+        data[22:24] = random_field(rng, m.ZONED, 2)
+        records.append(bytes(data))
+    case.add_file(fixed_beats(records), m.MODE_FIXED, 32, program, ready=3)
     return case
 
 
