@@ -30,11 +30,15 @@ All modules (26 of 30)  30 of 30    26 of 30
 Control (14 of 20)      19 of 20    14 of 20
 ======================  ==========  ==========
 
-The top's draw covers the lane's modules too, and its ten survivors lie in the
-field walker, the column writer's batch queue, the converter's packed digit check
-and the lane's error reporting. They are open, and need inputs that reach them.
-The lane's one survivor (``crs_field_walker.sv:445``, ``occurs == 0`` stuck at 0)
-needs a group of occurs 0 that shares a column with a field before it.
+The top's draw covers the lane's modules too. New inputs in the occurs, decimal
+and errors runs (commit ``be2f548``) then took the top to 29 of 30 and 18 of 20.
+Three survivors remain there: ``crs_lane.sv:312`` (``convert_valid`` stuck at 1
+toward ERRORS.PROGRAM, reached only by a scale above 9, for which no input exists
+yet), ``crs_field_walker.sv:433`` (``column_base`` on a header, no effect found at
+the ports) and ``crs_field_walker.sv:533`` (the reset value of ``field_read``, a
+record buffer read during reset). The lane's one survivor
+(``crs_field_walker.sv:445``, ``occurs == 0`` stuck at 0) needs a group of occurs 0
+that shares a column with a field before it. All four are open.
 
 The lock check read "no ../shared/lock" in this clone, because the clone had no
 locked folder beside it; in CI the check compares the locked files.

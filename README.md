@@ -36,7 +36,7 @@ derated 10%, and are estimates in that respect.
 | Stage slack against routed, worst 100 endpoints | no more than 20 ps better | not run | not run | open |
 | Throughput, 296-byte workload | 63.0 B/cycle (set for 8 lanes; 55.1 for 7) | | 56.00 B/cycle | pending: the locked figure assumes eight lanes |
 | Testbench, 12 runs | all pass | 12 of 12 as an instance of the strip | 12 of 12 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 26 of 30, 14 of 20 | met, the top at the bars (`runs/ci-01-clean-checkout.rst`) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 (commit `be2f548`) | met; four survivors listed in `runs/ci-01-clean-checkout.rst` |
 | Cells at synthesis | plan 25,000 and 18,000 | 26,329 | 49,265 (7 lanes, 16-beat staging) | 233,600 in all; LANES set to 7 from the first counts |
 
 What is closed: the specification, interface and review table; the whole RTL at
