@@ -42,7 +42,7 @@ step lane-floorplan-check make floorplan-check LEVEL=crs_lane
 step floorplan-check-bad-input make floorplan-check-bad
 step flow-checks-bad-input make flow-checks-bad LEVEL=crs_lane
 step supply-check-bad-input make flow-checks-bad-supply LEVEL=crs_lane
-step lane-equivalence make eqcheck LEVEL=crs_lane
+step lane-equivalence make equivalence LEVEL=crs_lane
 signoff_step lane-early signoff/crs_lane.toml --early "$lane_def" --out build/signoff/ci_lane_early
 step top-synthesis make synth LEVEL=crs_top
 signoff_step top-early signoff/crs_top.toml --early "$top_netlist" --out build/signoff/ci_top_early

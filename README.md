@@ -58,7 +58,7 @@ synthesis and the requirement scales throughput with it.
 | `make rates` | Measures bytes per cycle against record length and lane count |
 | `make place LEVEL=crs_lane` | Synthesis, floorplan and placement of a level (`crs_lane`, `crs_top`) |
 | `make floorplan-check LEVEL=crs_lane` | Holds the placed DEF to the floorplan and scan targets |
-| `make eqcheck LEVEL=crs_lane` | Proves the placed netlist equal to the RTL |
+| `make equivalence LEVEL=crs_lane` | Proves the placed netlist equal to the RTL |
 
 Sign-off is the installed `signoff` command, configured in `signoff/` for each
 level (`signoff run signoff/crs_lane.toml`, then `signoff/crs_top.toml`). The
