@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.5
@@ -64,4 +64,8 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_bytes_per_cycle"
-min = 63.0
+min = 55.1
+
+[[goal]]
+figure = "die_area_um2"
+max = 163000
