@@ -50,7 +50,8 @@ ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
 write_def = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: tech synth floorplan place cts grt route final views equivalence floorplan-check floorplan-check-bad flow-checks-bad \
+.PHONY: tech synth floorplan place cts grt route final views equivalence floorplan-check floorplan-check-outline \
+	floorplan-check-bad flow-checks-bad \
 	flow-checks-bad-supply report picture clean
 
 # technology set-up
@@ -149,11 +150,22 @@ CHECK = python3 $(PROJECT_DIR)/scripts/check_floorplan.py --lef $(TECH_LEF_FILES
 floorplan-check: $(RESULTS)/3_place.odb
 	$(CHECK) --config $(CONFIG) --def $(RESULTS)/3_place.def
 
+# the outline of both levels against their area goals and the strip's aspect, from the settings
+floorplan-check-outline: $(TECH_DIR)/tech.mk
+	$(CHECK) --config $(PROJECT_DIR)/flow/crs_lane/config.mk
+	$(CHECK) --config $(PROJECT_DIR)/flow/crs_top/config.mk
+
 floorplan-check-bad: $(TECH_DIR)/tech.mk
 	mkdir -p $(WORK)
 	! $(CHECK) --config $(PROJECT_DIR)/flow/crs_lane/config.mk --def $(PROJECT_DIR)/tests/cases/crs_lane_bad_floorplan.def \
 	| tee $(WORK)/floorplan_bad.log
 	grep -q "misses in $(PROJECT_DIR)/tests/cases/crs_lane_bad_floorplan.def" $(WORK)/floorplan_bad.log
+	! $(CHECK) --config $(PROJECT_DIR)/flow/crs_lane/config.mk --def $(PROJECT_DIR)/tests/cases/crs_lane_bad_outline.def \
+	| tee $(WORK)/floorplan_bad_outline.log
+	grep -q "die area 18750 um2 is over the goal" $(WORK)/floorplan_bad_outline.log
+	! $(CHECK) --config $(PROJECT_DIR)/flow/crs_top/config.mk --def $(PROJECT_DIR)/tests/cases/crs_top_bad_outline.def \
+	| tee -a $(WORK)/floorplan_bad_outline.log
+	grep -q "aspect 10.30 to 1 lies outside" $(WORK)/floorplan_bad_outline.log
 
 # the checks of global placement on a saved placement, once with a constraint that matches nothing
 # and once with a cell whose supply pins no connection rule names; each must fail for its reason

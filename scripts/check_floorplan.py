@@ -5,11 +5,16 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
 
 # targets of each level
 TARGETS = {
     "crs_lane": {
         "inner_edge": "left",
+        "width_grid_um": 1.728,
         "utilization_pct": 52.0,
         "placed_utilization_band": 15.0,
         "signal_layers": ("M2", "M5"),
@@ -21,9 +26,38 @@ TARGETS = {
         "signal_layers": ("M2", "M7"),
         "supply_pin_layer": "M9",
         "channel_um": 12.0,
+        "aspect": (7.2, 8.8),
         "chains": {"core_clk": 4, "ring_clk": 1},
     },
 }
+
+
+def area_goal(level):
+    """The die area goal of the level's limits, or None."""
+    limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return float(goal["max"])
+    return None
+
+
+def check_outline(level, target, die, misses, notes):
+    width, height = die[2] - die[0], die[3] - die[1]
+    area = width * height
+    notes.append(f"outline {width:.3f} x {height:.3f} um, {area:.0f} um2, {width / height:.2f} to 1")
+    goal = area_goal(level)
+    if goal is None:
+        misses.append(f"signoff/{level}.limits.toml gives no die_area_um2 goal")
+    elif area > goal:
+        misses.append(f"die area {area:.0f} um2 is over the goal of {goal:.0f} um2")
+    if "aspect" in target:
+        low, high = target["aspect"]
+        if not low <= width / height <= high:
+            misses.append(f"aspect {width / height:.2f} to 1 lies outside {low} to {high}")
+    if "width_grid_um" in target:
+        steps = width / target["width_grid_um"]
+        if abs(steps - round(steps)) > 1e-6:
+            misses.append(f"width {width:.3f} um is off the top's {target['width_grid_um']} um grid")
 
 
 def read_make(path):
@@ -151,22 +185,27 @@ def layer_number(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", help="placed layout; without it only the configured outline is held")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     config = read_make(args.config)
-    design = read_def(args.def_file)
-    macros = read_lefs(args.lef)
     level = config["DESIGN_NAME"]
     target = TARGETS[level]
     misses = []
     notes = []
-
     core = [float(value) for value in config["CORE_AREA"].split()]
-    die = design["die"]
-    if [round(value, 3) for value in die] != [round(value, 3) for value in map(float, config["DIE_AREA"].split())]:
-        misses.append(f"die {die} is not the configured {config['DIE_AREA']}")
+    if args.def_file:
+        design = read_def(args.def_file)
+        die = design["die"]
+        if [round(value, 3) for value in die] != [round(value, 3) for value in map(float, config["DIE_AREA"].split())]:
+            misses.append(f"die {die} is not the configured {config['DIE_AREA']}")
+    else:
+        die = [float(value) for value in config["DIE_AREA"].split()]
+    check_outline(level, target, die, misses, notes)
+    if not args.def_file:
+        return report(level, args.config, misses, notes)
+    macros = read_lefs(args.lef)
 
     def size(component):
         return macros[component["master"]]["size"]
@@ -419,14 +458,18 @@ def main():
     if level == "crs_top":
         notes.append("chains are not traced through the lanes, whose own check covers them")
 
+    return report(level, args.def_file, misses, notes)
+
+
+def report(level, source, misses, notes):
     for note in notes:
         print(f"check_floorplan: {note}")
     for miss in misses[:40]:
         print(f"check_floorplan: MISS {miss}")
     if misses:
-        print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
+        print(f"check_floorplan: {len(misses)} misses in {source}")
         return 1
-    print(f"check_floorplan: {args.def_file} meets the {level} floorplan and scan targets")
+    print(f"check_floorplan: {source} meets the {level} floorplan and scan targets")
     return 0
 
 

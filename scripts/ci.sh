@@ -40,6 +40,7 @@ signoff_step top-function signoff/crs_top.toml --only lock,design,bench,mutants,
 step bench-extra-inputs scripts/run_bench.sh
 step lane-placement make place LEVEL=crs_lane
 step lane-floorplan-check make floorplan-check LEVEL=crs_lane
+step outline-check make floorplan-check-outline
 step floorplan-check-bad-input make floorplan-check-bad
 step flow-checks-bad-input make flow-checks-bad LEVEL=crs_lane
 step supply-check-bad-input make flow-checks-bad-supply LEVEL=crs_lane
