@@ -35,21 +35,23 @@ export LAYER_PARASITICS_FILE = $(TECH_LAYER_PARASITICS_FILE)
 export FASTROUTE_TCL = $(TECH_FASTROUTE_TCL)
 
 # floorplan
-# 84 x 1.728 um keeps a mirrored copy on the top's M3 to M7 tracks; 448 rows of 0.27 um, with
-# one row height above and below so that the rails stay inside the die; after the clock tree the
-# lane holds about 5,080 um2 of cells, so its free 10,170 um2 end near 52 %
-export DIE_AREA = 0 0 145.152 121.500
-export CORE_AREA = 0 0.270 145.152 121.230
+# 72 x 1.728 um keeps a mirrored copy on the top's M3 to M7 tracks; 526 rows of 0.27 um, with
+# one row height above and below so that the rails stay inside the die. 17,670 um2 holds the
+# memories' 7,384 um2 and about 5,300 um2 of cells after the clock tree at 52 % of the rest
+export DIE_AREA = 0 0 124.416 142.020
+export CORE_AREA = 0 0.270 124.416 141.750
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_ENABLE = scan_en
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export PIN_PLAN = {left 0.00 0.48 bus_*} {left 0.48 0.70 ring_* core_* lane_id* scan_*} {left 0.70 1.00 link_*}
+# record bus at the north, where the north room leads it into the record pairs' channels; links
+# beside the chunk column; ring, reset and scan toward the walker and program store in the south
+export PIN_PLAN = {left 0.58 1.00 bus_*} {left 0.28 0.58 link_*} {left 0.00 0.28 ring_* core_* lane_id* scan_*}
 
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export RECORD_PIN_CHANNEL = 14
 export MACRO_NORTH_ROOM = 14
-export MACRO_EDGE_CHANNEL = 31.4
+export MACRO_EDGE_CHANNEL = 10.7
 # memories that stand side by side keep this gap, since their M4 pin shapes reach the edges
 export MACRO_GAP = 1
 export MACRO_ROWS_HALO_X = 1
