@@ -25,4 +25,6 @@ sim/macros/fakeram7_128x64.v
 sim/macros/fakeram_256x128.v
 sim/macros/fakeram_256x64.v
 sim/cells/ICGx2_ASAP7_75t_L.v
+sim/cells/INVx1_ASAP7_75t_L.v
+sim/cells/AO22x1_ASAP7_75t_L.v
 tb/crs_tb.sv

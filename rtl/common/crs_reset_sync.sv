@@ -7,6 +7,7 @@ module crs_reset_sync (
 
   logic stage;
   logic settled;
+  logic functional;
 
   // only this stage has an asynchronous reset; the output is the second flop alone, so the raw
   // reset reaches the logic behind it only through two edges of its clock
@@ -22,7 +23,23 @@ module crs_reset_sync (
     settled <= stage;
   end
 
-  // scan mode passes the pin's reset straight through
-  assign reset_out_n = scan_mode ? reset_in_n : settled;
+  // scan bypass
+  // the multiplexer is built of instantiated cells that synthesis keeps, so that the functional
+  // mode's case analysis on scan_mode blocks the raw reset at this one gate; written as logic, it
+  // was merged into the gates behind it, where the raw reset kept a path to their flops
+  (* dont_touch = "true" *)
+  INVx1_ASAP7_75t_L u_bypass_select (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  (* dont_touch = "true" *)
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_in_n),
+    .B1 (functional),
+    .B2 (settled),
+    .Y  (reset_out_n)
+  );
 
 endmodule
