@@ -28,6 +28,10 @@ if {![info exists ::env(SCAN_FREE)]} {
   set_multicycle_path 9 -hold -from [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]
   # toward the ring clock's registers they count against one ring cycle in the shift mode alone, so the flow keeps only their hold check here
   set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
+  # with scan_mode free the raw resets would pass the synchronizers' bypass gates into the logic;
+  # they do so only in scan mode, in which the shift mode holds both resets inactive, so the flow
+  # times the functional reset paths alone, as sign-off's two modes do
+  set_disable_timing -from A2 -to Y [get_cells *u_bypass]
 }
 
 # drivers and loads
