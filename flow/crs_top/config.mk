@@ -35,13 +35,12 @@ export LAYER_PARASITICS_FILE = $(TECH_LAYER_PARASITICS_FILE)
 export FASTROUTE_TCL = $(TECH_FASTROUTE_TCL)
 
 # floorplan
-# seven lanes of 145.152 um, five channels of 11.904 um and a center of 192 um between the west
-# and east lanes, with about 6 um at each end for the ring pins' buffers; the lanes' 121.5 um and
-# a row height above and below. the center holds 9,250 um2 of cells after placement, 39 % of it;
-# at 153.6 um (50 %) the framer's staging queues spilled into the lane channels in some
-# placements, and at 172.8 um (44 %) one placement in five still missed
-export DIE_AREA = 0 0 1279.584 124.200
-export CORE_AREA = 0 0.270 1279.584 123.930
+# seven lanes of 124.416 um, five channels of 11.904 um and a center of 170.112 um between the west
+# and east lanes, with about 6 um at each end for the ring pins' buffers; the lanes' 142.02 um and
+# four rows above and below them. 1,112.544 x 144.72 um is 161,007 um2 at 7.69 to 1; the center
+# holds about 9,250 um2 of cells after placement, 38 % of it
+export DIE_AREA = 0 0 1112.544 144.720
+export CORE_AREA = 0 0.270 1112.544 144.450
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_ENABLE = scan_en
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -56,7 +55,7 @@ export PIN_PLAN = {top over crs_lane scan_in* scan_out*} {top center 0.0 1.0 rec
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export LANE_CHANNEL = 11.904
-export CENTER_WIDTH = 192.0
+export CENTER_WIDTH = 170.112
 export LANE_GRID = 0.192
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
