@@ -184,3 +184,42 @@ Second review
        and is stated with the rates.
      - ``occurs`` (300 values per record); ``tb/unit/crs_column_writer_tb.sv``
        (20 columns, 24 and 25 records a batch)
+
+Review of the reshaped strip
+----------------------------
+
+The revision after the first full pass (the strip reshaped to about 8 to 1, the
+top's grid redesigned and the reset bypass kept as cells) was reviewed in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-14
+     - An M8 strap 0.8 um wide dropping to a lane's 0.12 um M5 strap makes a
+       stacked via whose M6 pad is 0.8 um tall, against 0.64 um allowed
+       (M6.W.2), so every M8-to-M5 stack fails whatever the cut pitch, and a
+       wider M8 for the IR drop makes it worse.
+     - high
+     - M8 straps that drop to M5 are at most 0.544 um wide, the 2.5% share comes
+       from a finer M8 pitch, and each stack's cut pitch keeps the V6 spacing.
+       The IR estimate counts the smaller via arrays.
+     - One crossing checked against the DRC rules before a full run, then
+       sign-off's ``drc`` and ``ir`` checks of the top (run records
+       ``top-24-grid`` and the top's whole sign-off run)
+   * - DR-15
+     - The revision counted seven channels and no height beyond the lanes:
+       ``7 x 124.416 + 7 x 11.904 + 170.112 + 12 = 1,136.4`` um by 144.72 um is
+       164,450 um², over the 163,000 um² goal.
+     - medium
+     - Five channels lie between neighbours (the center's width includes its
+       two sides), so the strip is 1,112.544 x 144.72 um, 161,007 um² at 7.69
+       to 1, derived in :doc:`specification` from the gridded lane.
+     - ``make floorplan-check-outline`` in CI (both outlines and the aspect),
+       seen to fail on ``tests/cases/crs_*_bad_outline.def``

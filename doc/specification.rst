@@ -189,6 +189,15 @@ tree of their partition. The top tree is balanced against the insertion delay of
 the partition's timing view, so that skew between any two registers of the strip
 is at most 100 ps.
 
+The 100 ps are shared as follows. The partition's tree is built to 30 ps of skew
+among its own registers, and the top's tree to 30 ps among its registers and the
+partitions' clock pins, each balanced against the insertion delay that the
+partition's view gives. The other 40 ps cover the difference between the view's
+latency and the routed partition's, and the trunk's wire. The longest trunk branch
+runs from the north center to lane 0's clock pin, about 494 um along the strip and
+70 um down, against 578 um in the first pass, whose strip measured 87.8 ps
+(``make skew``, run ``top-22-signoff``).
+
 Resets
 ------
 
@@ -203,22 +212,45 @@ Floorplan
 ---------
 
 The strip lies between the host DMA block (north) and the column encoder
-(south). The plan's first estimate, for 8 lanes, was 1,065 x 124 um with a 96 um
-center and 112 x 116 um partitions. The placed strip is 1,279.6 x 124.2 um (run
-``top-19`` in ``runs/``). Lanes 0 to 3 stand west of the center logic and lanes
-4 to 6 east of it, in one row, with 11.9 um channels between neighbours. Each
-partition is 145.2 x 121.5 um, since at 112 um its cells would have filled about
-67% of the free core before scan. The center is 192 um wide: at 153.6 um its
-staging queues spilled into the channels and placed slack varied from +71 to
--445 ps between seeds. The end lane's middle then lies
-``192 / 2 + 4 x 11.9 + 3.5 x 145.2 = 652`` um from the center. The west copies
-are placed mirrored (MY), so every copy's inner edge faces the center. All signal
-and clock pins of the partition lie on that inner edge. The framer sits at the
-north of the center next to the record pins, the gatherer at the south next to
-the column pins, and the ring master between them. The ring ports are on the west
-edge and run over the west lanes to the center. The scan pins of each lane stand
-on the strip's north edge above that lane, because from the north center the end
-lanes' scan outputs missed the 450 ps output budget of the functional mode.
+(south), about eight times as long as tall. Lanes 0 to 3 stand west of the center
+logic and lanes 4 to 6 east of it, in one row, with 11.904 um channels between
+neighbours. The west copies are placed mirrored (MY), so every copy's inner edge
+faces the center, and all signal and clock pins of the partition lie on that
+inner edge.
+
+The outline follows from the partition. Its macros cover 7,383 um² (4 x 1,404.5,
+2 x 702.2 and 361.2), and it holds about 5,300 um² of cells after the clock tree
+(0.195 um² a cell at about 26,300 cells, not the plan's 0.15). At the 52%
+utilization target that needs about 10,200 um² of free core, so the partition is
+about 17,600 um². Its width is a multiple of 1.728 um, so that mirrored copies
+stay on the top's M3 to M7 tracks, and its height a multiple of the 0.27 um row:
+
+==============  ===========================  ==========  ========  ===========
+Level           Outline                      Area        Aspect    Area goal
+==============  ===========================  ==========  ========  ===========
+crs_lane        124.416 x 142.02 um          17,670 um²  0.88      17,750 um²
+crs_top         1,112.544 x 144.72 um        161,007 um² 7.69      163,000 um²
+==============  ===========================  ==========  ========  ===========
+
+The lane's area goal is the 52% outline, about 17,500 um², with 1.4% for
+closure's buffers. The strip is ``7 x 124.416 + 5 x 11.904 + 170.112 + 12 =
+1,112.544`` um wide: seven lanes, five channels between neighbours (the center's
+width includes its own two sides), a center of 170.112 um and about 6 um at each
+end for the ring pins' buffers. It is 144.72 um tall, the lanes' 142.02 um and
+four rows above and below them. The center holds about 9,250 um² of placed cells,
+38% of its area. The floorplan check (``make floorplan-check-outline``) holds
+both outlines to their goals and the strip's aspect to between 7.2 and 8.8 to 1.
+
+The first full pass built a strip of 1,279.6 x 124.2 um (10.3 to 1) from lanes of
+145.2 x 121.5 um and a 192 um center (run ``top-22-signoff``). The reshape keeps
+both areas and brings the end lanes closer to the center.
+
+The framer sits at the north of the center next to the record pins, the gatherer
+at the south next to the column pins, and the ring master between them. The ring
+ports are on the west edge and run over the west lanes to the center. The scan
+pins of each lane stand on the strip's north edge above that lane, because from
+the north center the end lanes' scan outputs missed the 450 ps output budget of
+the functional mode.
 
 Each bus slice, each reset pipeline flop and each repeater of the links, credits,
 ring and clock trunk stands in the channel next to the lane that it serves, or in
@@ -226,29 +258,44 @@ the center for lanes 3 and 4, since no top cell can stand over a partition. The
 internal ring runs from the master through lanes 3, 2, 1 and 0, back to the
 center, through lanes 4 to 6, and back, with one flop per stop.
 
-Inside a partition the four record SRAMs stand in a row 14 um below the north
-edge as two facing pairs, the even pair and the odd pair, with a 14 um pin
-channel inside each pair. The read select of each pair (ping or pong) and its
-address multiplexers sit in that channel, which is an exclusive placement region
-for them, and synthesis keeps the record buffer's border so that the select stays
-a two-input multiplexer. Each channel is then crossed by one write-data bus, one
-read-data bus and the addresses, about 280 nets. The write data enter the
-channel from the room above the row and the read data leave it southward. With
-10 um channels flush with the north edge, about 650 nets had to leave each
-channel southward through 367 tracks, and global routing failed (run ``lane-05``).
-The two chunk SRAMs stand upright 31.4 um from the inner edge with their pins
-toward the link pins, and the program store below the record row at the outer
-edge. Memories that stand side by side keep a 1 um gap, since their M4 pin shapes
-reach their edges. The walker, extractor and converter fill the band south of the
-row, in data-flow order from the record row toward the chunk SRAMs. Each SRAM
-keeps room for about five hold buffers per input at its pins.
+The wire lengths that the budgets below rest on are measured along the strip
+from the middle of the center, 624.4 um from the west end:
 
-The partition's macros cover 7,383 um² (4 x 1,404.5, 2 x 702.2 and 361.2). At an
-estimated 0.15 um² per cell, 25,000 cells cover 3,750 um², which at the 52%
-utilization target needs 7,200 um² of free core, so the core is about 13,000 to
-14,600 um². Partition utilization is the standard-cell area (taps included, fill
-excluded) over the core area less the macro footprints. The top's channels are at
-most 12 um wide.
+=================================  ===========  ===========
+Run                                Reshaped     First pass
+=================================  ===========  ===========
+Center middle to lane 0's middle   556 um       652 um
+Center middle to lane 0's pins     494 um       578 um
+Center edge to lane 0's pins       409 um       482 um
+Center middle to lane 6's pins     358 um       428 um
+Strip height, north to south pins  145 um       124 um
+=================================  ===========  ===========
+
+Inside a partition the four record SRAMs stand in a row 14 um below the north
+edge as two facing pairs, the even pair and the odd pair, flush with the outer
+edge, with a 14 um pin channel inside each pair. The read select of each pair
+(ping or pong) and its address multiplexers sit in that channel, which is an
+exclusive placement region for them, and synthesis keeps the record buffer's
+border so that the select stays a two-input multiplexer. Each channel is then
+crossed by one write-data bus, one read-data bus and the addresses, about 280
+nets. The write data enter the channel from the room above the row and the read
+data leave it southward. With 10 um channels flush with the north edge, about 650
+nets had to leave each channel southward through 367 tracks, and global routing
+failed (run ``lane-05``).
+
+The record bus pins stand on the north part of the inner edge (58% to 100% of
+its height), where the room above the row leads the write data to both pairs.
+The two chunk SRAMs stand upright 10.7 um from the inner edge, beside the record
+row and level with it, with their pins toward the link pins, which take 28% to
+58% of the edge. The ring, reset, lane number and scan pins take the south part,
+next to the walker and the program store. The program store stands below the
+record row at the outer edge. The walker, extractor and converter fill the 43 um
+band south of the row, in data-flow order from the record row toward the chunk
+SRAMs and the link pins; the taller lane gives this band 43 um instead of the
+first pass's 23 um. Memories that stand side by side keep a 1 um gap, since their
+M4 pin shapes reach their edges. Each SRAM keeps room for about five hold buffers
+per input at its pins. Partition utilization is the standard-cell area (taps
+included, fill excluded) over the core area less the macro footprints.
 
 Routing layers are M1 to M5 in the partition and M1 to M7 at the top, whose buses
 and links run over the partitions on M6 and M7. The partition's supply grid is M1
@@ -266,7 +313,7 @@ Item                        Budget
 Period                      1,000 ps at SS, 0.63 V, 100 C; 30 ps setup and 8 ps hold uncertainty; 5% OCV; hold also at FF
 SRAM read                   218 ps clock to output in the typical-only view, derated 10% to 240 ps, leaves about 650 ps of logic after setup and uncertainty
 Strip ports                 Input delay 400 ps on records, output delay 450 ps on columns, ring ports 5 ns
-Partition edge              A top path from its flop to a partition port crosses at most about 600 um of buffered M6 or M7 wire (lane 0's link to the gatherer), about 300 ps
+Partition edge              A top path from its flop to a partition port crosses at most about 500 um of buffered M6 or M7 wire (lane 0's link to the gatherer, 494 um), about 250 ps
 Partition ports             Input and output delay 600 ps at the partition, leaving 370 ps inside it for the flop next to each pin
 Occurs-depending-on count   8 cycles from the count's line read to the first offset that uses it
 Skew                        100 ps between any two core_clk registers of the strip
@@ -278,10 +325,11 @@ Throughput                  8 x LANES bytes of record per cycle on fixed layouts
 ==========================  ========================================================================
 
 The partition port budget follows from the partition edge. A top path leaves its
-flop about 50 ps after the clock, crosses at most 300 ps of wire and repeaters,
-and meets the partition pin before 350 ps. The partition's input delay of 600 ps
-leaves that path 250 ps of margin for clock skew between the levels and for
-detours. The same holds for outputs in the other direction. Most top paths are
+flop about 50 ps after the clock, crosses at most 250 ps of wire and repeaters
+(about 0.5 ps per um of buffered M6 or M7 wire over 494 um), and meets the
+partition pin before 300 ps. The partition's input delay of 600 ps leaves that
+path 300 ps of margin for clock skew between the levels and for detours; the
+first pass's 578 um left 250 ps. The same holds for outputs in the other direction. Most top paths are
 much shorter, since each lane's bus slice stands in the channel next to it.
 
 Verification
