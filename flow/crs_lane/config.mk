@@ -40,7 +40,7 @@ export FASTROUTE_TCL = $(TECH_FASTROUTE_TCL)
 # memories' 7,384 um2 and about 5,300 um2 of cells after the clock tree at 52 % of the rest
 export DIE_AREA = 0 0 124.416 142.020
 export CORE_AREA = 0 0.270 124.416 141.750
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
 export SCAN_ENABLE = scan_en
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 # record bus at the north, where the north room leads it into the record pairs' channels; links
@@ -85,6 +85,9 @@ export PLACE_SETUP_MARGIN = 170
 export CTS_SETUP_MARGIN = 130
 export SETUP_SLACK_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+# a clock gate's clock pin lies this far ahead of its registers' on the routed tree (median over
+# the 43 gates of the reshaped layout, commit 90df0fc); placement times the gates' enables with it
+export GATE_CLOCK_ADVANCE = 85
 
 # clock tree
 # leaves of BUFx4 gave up to 78 ps of clock slew at TT after routing, against sign-off's 60 ps, so

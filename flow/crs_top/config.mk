@@ -41,7 +41,7 @@ export FASTROUTE_TCL = $(TECH_FASTROUTE_TCL)
 # holds about 9,250 um2 of cells after placement, 38 % of it
 export DIE_AREA = 0 0 1112.544 144.720
 export CORE_AREA = 0 0.270 1112.544 144.450
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
 export SCAN_ENABLE = scan_en
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = M4 M6
@@ -99,6 +99,9 @@ export PLACE_SETUP_MARGIN = 250
 export CTS_SETUP_MARGIN = 140
 export SETUP_SLACK_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+# a clock gate's clock pin lies this far ahead of its registers' on the routed tree (median over
+# the 1,189 gates of the reshaped layout, commit 90df0fc); placement times the gates' enables with it
+export GATE_CLOCK_ADVANCE = 50
 
 # clock tree
 export CTS_BUF_LIST = $(TECH_CTS_BUF_LIST)
@@ -110,3 +113,8 @@ export CTS_DETACH_MASTERS = fakeram*
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
+# about 14,500 of the top's endpoints need hold buffers after the tree, mostly the queues' flop to
+# flop paths at FF; at the default cap of 20 % of the cells the tree stage stopped short and global
+# route added 7,264 more, on the scan outputs among others, where they cost up to 250 ps of setup
+# that the tree stage had not seen
+export HOLD_BUFFER_PERCENT = 50

@@ -51,7 +51,11 @@ read_sdc $::env(FLOW_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
-repair_timing_helper
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 source $::env(FLOW_SCRIPTS)/slvt_cap.tcl
 detailed_placement
 estimate_parasitics -placement

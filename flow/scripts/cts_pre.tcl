@@ -12,3 +12,7 @@ foreach inst [$block getInsts] {
   $term disconnect
 }
 puts "cts: [llength $::memory_clocks] memory clock pins detached"
+
+# ideal clock latencies of placement off
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+unset_clock_latency [concat $gate_pins [all_registers -clock_pins]]
