@@ -293,19 +293,25 @@ skew:
 	| tee $(FLAT_DIR)/skew.log
 
 # scan shift through every chain of a level's final netlist, and the four-state run after reset
-SCAN_NETLISTS_crs_lane = --netlist $(RESULTS)/6_final.v
-SCAN_NETLISTS_crs_top = --netlist $(RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v \
-	--lane-stitch-log $(BUILD)/crs_lane/logs/asap7/crs_lane/flow/3_3_place_gp.log
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest
+FINAL_NETLISTS_crs_lane = --netlist $(RESULTS)/6_final.v
+FINAL_NETLISTS_crs_top = --netlist $(RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v
+LANE_STITCH_LOG_crs_top = --lane-stitch-log $(subst /results/,/logs/,$(LANE_RESULTS))/3_3_place_gp.log
+SCAN_SHIFT_DIR = $(WORK)/scan_shift
+FOUR_STATE_DIR = $(BUILD)/four_state
+.PHONY: scan-shift scan-shift-selftest four-state four-state-final four-state-selftest
 scan-shift:
-	python3 scripts/scan_shift.py --level $(LEVEL) $(SCAN_NETLISTS_$(LEVEL)) \
-	--stitch-log $(WORK)/logs/asap7/$(LEVEL)/flow/3_3_place_gp.log --build $(WORK)/scan_shift
+	python3 scripts/scan_shift.py --level $(LEVEL) $(FINAL_NETLISTS_$(LEVEL)) $(LANE_STITCH_LOG_$(LEVEL)) \
+	--stitch-log $(WORK)/logs/asap7/$(LEVEL)/flow/3_3_place_gp.log --build $(SCAN_SHIFT_DIR)
 
 scan-shift-selftest:
 	python3 scripts/scan_shift.py --self-test --build $(BUILD)/scan_shift_selftest
 
+# the RTL of both levels
 four-state:
-	python3 scripts/four_state.py --level all --build $(BUILD)/four_state
+	python3 scripts/four_state.py --level all --build $(FOUR_STATE_DIR)
+
+four-state-final:
+	python3 scripts/four_state.py --level $(LEVEL) $(FINAL_NETLISTS_$(LEVEL)) --build $(FOUR_STATE_DIR)
 
 four-state-selftest:
 	python3 scripts/four_state.py --self-test --build $(BUILD)/four_state_selftest

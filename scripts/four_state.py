@@ -11,7 +11,6 @@ import scan_shift  # noqa: E402
 
 ROOT = scan_shift.ROOT
 SIMULATOR = scan_shift.SIMULATOR
-FLOW_RESULTS = ROOT / 'build' / '{level}' / 'results' / 'asap7' / '{level}' / 'flow' / '3_place.v'
 
 # the reset minimum is 40 ns, 40 core_clk cycles; the lane sees the strip's core reset through
 # its slice's flops, so it is held for the same 40 cycles
@@ -56,7 +55,7 @@ def simulate(level, view, files, reset, check, build, seed, timeout):
     except subprocess.TimeoutExpired:
         return False, [f'simulation ran past {timeout} s (log in {log})'], time.time() - start
     seconds = time.time() - start
-    if view == 'gates':
+    if view != 'rtl':
         shutil.rmtree(build / 'sim', ignore_errors=True)
     lines = log.read_text(errors='replace').splitlines()
     verdict = [line for line in lines if 'FOUR STATE PASS' in line or 'FOUR STATE FAIL' in line]
@@ -70,33 +69,26 @@ def simulate(level, view, files, reset, check, build, seed, timeout):
     return False, [f'{name}: the simulation exited with code {code} and no verdict (log in {log})'] + tail, seconds
 
 
-def runs(args):
+def run(args):
     levels = ['crs_lane', 'crs_top'] if args.level == 'all' else [args.level]
-    planned = []
+    if args.netlist and len(levels) != 1:
+        print('FAIL a netlist needs --level crs_lane or crs_top')
+        return 1
+    build_root = Path(args.build).resolve()
+    passed = failed = 0
     for level in levels:
         setting = LEVELS[level]
         reset = setting['minimum'] if args.reset is None else args.reset
         check = args.check_cycles or setting['check']
-        planned.append((level, 'rtl', reset, check))
-        if args.gates:
-            planned.append((level, 'gates', reset, check))
-    return planned
-
-
-def run(args):
-    build_root = Path(args.build).resolve()
-    passed = failed = 0
-    for level, view, reset, check in runs(args):
+        view = 'netlist' if args.netlist else 'rtl'
         build = build_root / f'{level}_{view}'
         try:
-            if view == 'rtl':
-                files = rtl_files(level)
-            else:
-                lane = args.lane_netlist or str(FLOW_RESULTS).format(level='crs_lane')
-                netlists = [args.top_netlist or str(FLOW_RESULTS).format(level='crs_top'), lane] \
-                    if level == 'crs_top' else [lane]
+            if args.netlist:
+                netlists = [args.netlist] + ([args.lane_netlist] if args.lane_netlist else [])
                 build.mkdir(parents=True, exist_ok=True)
                 files = gate_files(level, netlists, build)
+            else:
+                files = rtl_files(level)
         except scan_shift.CheckError as error:
             ok, lines, seconds = False, [f'{level} {view}: {error}'], 0.0
         else:
@@ -112,21 +104,40 @@ def run(args):
     return 1 if failed else 0
 
 
+# a run without a reset must fail at both levels on some control output, and the netlist case
+# keeps one control flop out of the reset, so it must fail on that output alone
+SELF_TESTS = [
+    ('crs_lane', None, 0, None),
+    ('crs_top', None, 0, None),
+    ('crs_lane', 'four_state_unreset_lane.v', 40, ['link_valid']),
+]
+
+
 def self_test(args):
-    # a run without a reset must fail on unknown control outputs at both levels
     passed = failed = 0
-    for level in ('crs_lane', 'crs_top'):
+    for number, (level, netlist, reset, expected) in enumerate(SELF_TESTS):
         setting = LEVELS[level]
-        build = Path(args.build).resolve() / 'self_test' / level
-        ok, lines, seconds = simulate(level, 'rtl without reset', rtl_files(level), 0, setting['check'],
-                                      build, args.seed, args.timeout)
-        expected = not ok and any(line.startswith('unknown ') for line in lines)
-        if expected:
+        build = Path(args.build).resolve() / 'self_test' / f'{number}_{level}'
+        name = f'{level} {netlist or "rtl"} with a reset of {reset}'
+        try:
+            if netlist:
+                build.mkdir(parents=True, exist_ok=True)
+                files = gate_files(level, [ROOT / 'tests' / 'cases' / netlist], build)
+            else:
+                files = rtl_files(level)
+        except scan_shift.CheckError as error:
+            ok, lines, seconds = False, [str(error)], 0.0
+        else:
+            ok, lines, seconds = simulate(level, 'netlist' if netlist else 'rtl', files, reset, setting['check'],
+                                          build, args.seed, args.timeout)
+        unknown = [line.split()[1] for line in lines if line.startswith('unknown ')]
+        wanted = ', '.join(expected) + ' alone' if expected else 'unknown control outputs'
+        if not ok and unknown and (expected is None or unknown == expected):
             passed += 1
-            print(f'PASS self-test {level}: failed as required without a reset ({seconds:.1f} s)')
+            print(f'PASS self-test {name}: refused for {", ".join(unknown)} ({seconds:.1f} s)')
         else:
             failed += 1
-            print(f'FAIL self-test {level}: a run without a reset was not refused for unknown control outputs')
+            print(f'FAIL self-test {name}: expected a refusal for {wanted}')
         for line in lines:
             print(f'    {line}')
     print(f'four-state self-test: {passed} passed, {failed} failed')
@@ -136,9 +147,8 @@ def self_test(args):
 def main():
     parser = argparse.ArgumentParser(description='Check that no control output is unknown after the reset.')
     parser.add_argument('--level', choices=['crs_lane', 'crs_top', 'all'], default='all')
-    parser.add_argument('--gates', action='store_true', help='also run the gate netlists')
-    parser.add_argument('--lane-netlist', help='lane netlist (default: the lane\'s 3_place.v)')
-    parser.add_argument('--top-netlist', help='top netlist (default: the top\'s 3_place.v)')
+    parser.add_argument('--netlist', help='gate netlist of the level, run in place of its RTL')
+    parser.add_argument('--lane-netlist', help='lane netlist, for crs_top')
     parser.add_argument('--reset', type=int, help='reset length in cycles (lane) or ns (top), 0 to skip it')
     parser.add_argument('--check-cycles', type=int, help='core_clk cycles checked after the release')
     parser.add_argument('--build', default=str(ROOT / 'build' / 'four_state'))

@@ -49,6 +49,8 @@ step skew make skew
 step lane-scan-shift make scan-shift LEVEL=crs_lane
 step top-scan-shift make scan-shift LEVEL=crs_top
 step four-state make four-state
+step lane-four-state-final make four-state-final LEVEL=crs_lane
+step top-four-state-final make four-state-final LEVEL=crs_top
 step measure-selftest make measure-selftest
 
 if [ "$failed" -gt 0 ]; then
