@@ -40,5 +40,6 @@ record buffer read during reset). The lane's one survivor
 (``crs_field_walker.sv:445``, ``occurs == 0`` stuck at 0) needs a group of occurs 0
 that shares a column with a field before it. All four are open.
 
-The lock check read "no ../shared/lock" in this clone, because the clone had no
-locked folder beside it; in CI the check compares the locked files.
+In this clone, sign-off's lock check of the configuration found no locked copies
+to compare, because the clone stood alone without them. In CI the check compares
+the configuration's locked limits with their locked copies.
