@@ -59,19 +59,20 @@ Data flow
 The framer accepts one 512-bit beat per cycle. It cuts records, groups
 consecutive records into batches of at most 512 bytes (or one longer record),
 and deals the batches to the lanes in a fixed rotation that alternates between
-the west and the east side. Because the rotation is fixed, the record order can
-be rebuilt from the lane outputs alone. Each side's bus is 256 bits wide, so the
-two buses together carry exactly the 64 bytes of an input beat. No bus byte can
-therefore be wasted, and each side's batches are packed into one continuous byte
-stream in which a batch may start at any byte. A beat that holds the end of one
-batch and the start of the next is delivered to both lanes. A staging queue of 16
-beats per side absorbs the difference between the input, which fills one side at
-64 bytes per cycle while a batch arrives, and the side bus, which drains at 32. A
-512-byte batch leaves 256 bytes (8 beats) in its side's queue as it ends, so a
-queue of 8 beats is exactly full at every batch end. Any cycle of latency then
-stalls the input, and a run of full batches fell to 46.5 bytes per cycle in the
-framer's unit testbench. 16 beats is the next size that the queue's byte
-addressing allows.
+the west and the east side (lanes 0, 4, 1, 5, 2, 6 and 3, so that lanes 3 and 0
+follow each other on the west side). Because the rotation is fixed, the record
+order can be rebuilt from the lane outputs alone. Each side's bus is 256 bits
+wide, so the two buses together carry exactly the 64 bytes of an input beat. No
+bus byte can therefore be wasted, and each side's batches are packed into one
+continuous byte stream in which a batch may start at any byte. A beat that holds
+the end of one batch and the start of the next is delivered to both lanes. A
+staging queue of 16 beats per side absorbs the difference between the input,
+which fills one side at 64 bytes per cycle while a batch arrives, and the side
+bus, which drains at 32. A 512-byte batch leaves 256 bytes (8 beats) in its
+side's queue as it ends, so a queue of 8 beats is exactly full at every batch
+end. Any cycle of latency then stalls the input, and a run of full batches fell
+to 46.5 bytes per cycle in the framer's unit testbench. 16 beats is the next
+size that the queue's byte addressing allows.
 
 A lane returns a credit on ``bus_credit`` for each free record buffer half, and
 the framer starts a batch only against a credit. A half holds 8 KB, so a record
@@ -130,10 +131,19 @@ The rate against the record length, for fixed records of 8-byte fields, is
 limited in three ways. The framer decides at most one record boundary per input
 beat, so a record shorter than 64 bytes costs a whole cycle. A lane retires one
 field per cycle, so the strip takes at most ``8 x LANES`` bytes per cycle. A
-record longer than 1,024 bytes fills one side's 16-beat staging queue and then
-streams in at the side bus rate of 32 bytes per cycle, because the next record,
-which would use the other bus, waits behind it in the input. That gives
-``L / (16 + (L - 1024) / 32)`` bytes per cycle for a record of ``L`` bytes.
+long record is limited by its side of the framer. A write into a side's queue
+needs two free entries, and the queue passes its first beat on two cycles after
+the write, so a record that starts on an empty side streams in at 64 bytes per
+cycle for its first 14 input beats (896 bytes). Each later beat takes two
+cycles. The next record, on the other side, waits one more cycle, because the
+batch just ended holds the framer until its full side has room. A record of
+``L`` bytes, a multiple of 64 and at least 896, therefore takes ``L / 32 - 13``
+cycles. With an odd ``LANES``, the rotation sends two batches in a row to the
+west side where it wraps from lane 3 to lane 0. The second of them finds its
+queue full, which costs 13 more cycles in each turn of ``LANES`` records. For 7
+lanes the input takes ``7 x L / (7 x L / 32 - 78)`` bytes per cycle, which falls
+below the lanes' 56 for records longer than 832 bytes. With an even ``LANES`` it
+is ``32 x L / (L - 416)``.
 
 The measured rates below come from ``scripts/rates.sh`` at commit ``f4ae289``
 with LANES = 7 (the 296-byte layout also at 6 and 8 lanes):
@@ -147,16 +157,17 @@ Record length      Predicted    Measured    Limit
 100                53.8         53.87       13 fields of 100 bytes: 7.7 bytes per lane cycle
 296                56           56.00       Lanes (6 lanes: 47.98, 8 lanes: 64.00)
 512                56           56.14       Lanes
-1,024              56           49.10       Staging queue and side bus
-8,192              34.1         33.47       Staging queue and side bus
+1,024              49.1         49.10       Side queue and side bus, rotation wrap
+8,192              33.5         33.47       Side queue and side bus, rotation wrap
 =================  ===========  ==========  ===============================================
 
-The 1,024-byte records fall short of the prediction, and the cause has not been
-traced. Records of RDW files have the same limits. A layout with occurs groups
-spends one extra cycle per group header, and an occurs-depending-on group waits
-for its count. When a batch's records do not divide evenly into chunks, the last
-chunk is smaller, and the lane can lose up to the difference in chunk sizes at
-each batch end (about 4% for 25 records of 20 fields).
+Run ``rtl-02-long-record-rate`` counts the cycles lost at 1,024 bytes and
+measures further lengths from 576 to 4,096 bytes. Records of RDW files have the
+same limits. A layout with occurs groups spends one extra cycle per group
+header, and an occurs-depending-on group waits for its count. When a batch's
+records do not divide evenly into chunks, the last chunk is smaller, and the
+lane can lose up to the difference in chunk sizes at each batch end (about 4%
+for 25 records of 20 fields).
 
 Clocks and modes
 ----------------
@@ -225,12 +236,12 @@ utilization target that needs about 10,200 um² of free core, so the partition i
 about 17,600 um². Its width is a multiple of 1.728 um, so that mirrored copies
 stay on the top's M3 to M7 tracks, and its height a multiple of the 0.27 um row:
 
-==============  ===========================  ==========  ========  ===========
-Level           Outline                      Area        Aspect    Area goal
-==============  ===========================  ==========  ========  ===========
-crs_lane        124.416 x 142.02 um          17,670 um²  0.88      17,750 um²
-crs_top         1,112.544 x 144.72 um        161,007 um² 7.69      163,000 um²
-==============  ===========================  ==========  ========  ===========
+==============  ===========================  ============  ========  ============
+Level           Outline                      Area          Aspect    Area goal
+==============  ===========================  ============  ========  ============
+crs_lane        124.416 x 142.02 um          17,670 um²    0.88      17,750 um²
+crs_top         1,112.544 x 144.72 um        161,007 um²   7.69      163,000 um²
+==============  ===========================  ============  ========  ============
 
 The lane's area goal is the 52% outline, about 17,500 um², with 1.4% for
 closure's buffers. The strip is ``7 x 124.416 + 5 x 11.904 + 170.112 + 12 =
