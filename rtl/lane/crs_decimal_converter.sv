@@ -1,7 +1,9 @@
 module crs_decimal_converter
   import crs_pkg::*;
 #(
-  parameter int TAG_W = 16
+  parameter int TAG_W = 16,
+  // the lane clears this, since its walker faults every descriptor that the check would catch
+  parameter bit PROGRAM_CHECK = 1'b1
 ) (
   input  logic             core_clk,
   input  logic             core_srst_n,
@@ -110,8 +112,8 @@ module crs_decimal_converter
     end
   end
 
-  assign program_fault = ~(is_decimal | is_binary) | length_over | (in_scale > 4'd9)
-                         | (is_binary & (in_scale != 4'd0));
+  assign program_fault = PROGRAM_CHECK & (~(is_decimal | is_binary) | length_over | (in_scale > 4'd9)
+                                           | (is_binary & (in_scale != 4'd0)));
 
   // digit, zone and sign checks
   // Bytes above the field are zero, so only the zone check needs the length.

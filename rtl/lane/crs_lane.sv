@@ -238,7 +238,8 @@ module crs_lane
   );
 
   crs_decimal_converter #(
-    .TAG_W (16)
+    .TAG_W         (16),
+    .PROGRAM_CHECK (1'b0)
   ) u_decimal_converter (
     .core_clk    (core_clk),
     .core_srst_n (reset_n),
