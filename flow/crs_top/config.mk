@@ -64,14 +64,19 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
 export MEMORY_PIN_ROOM = 2
 
 # taps and grid
-# M5 straps feed the top's own rows; the M8 and M9 mesh takes the lanes' M5 pins by stacked vias
+# M5 straps feed the top's own rows; the M8 and M9 mesh takes the lanes' M5 pins by stacked vias.
+# the mesh is sized against the bump array in the specification
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
 export PDN_PIN_LAYER = M9
-export PDN_STRAPS = {M5 0.12 0.072 5.4 0.3} {M8 0.8 0.6 10.8 2.0} {M9 1.6 1.2 25.0 5.0}
-export PDN_CONNECTS = {M1 M2} {M2 M5} {M5 M8} {M8 M9 -cut_pitch {0.114 0.114}}
-export PDN_MACRO_CONNECTS = {crs_lane {M5 M8}}
+export PDN_STRAPS = {M5 0.12 0.072 5.4 0.3} {M8 1.6 1.0 8.1 1.0} {M9 1.6 1.0 6.25 1.0}
+# a stack from M5 to M8 has an M6 pad as tall as its cut array, and M6 may be no taller than
+# 0.64 um, so the stacks keep to seven rows (0.534 um) under the 1.6 um straps. the cut pitches
+# hold V6 and V7 cuts 45 nm apart and V8 cuts 57 nm, which the default arrays break
+export PDN_CONNECTS = {M1 M2} {M2 M5} {M5 M8 -cut_pitch {0.08 0.08} -max_rows 7} \
+	{M8 M9 -cut_pitch {0.114 0.114}}
+export PDN_MACRO_CONNECTS = {crs_lane {M5 M8 -cut_pitch {0.08 0.08} -max_rows 7}}
 
 # placement
 # the links and the ring cross whole lanes between repeaters, on wires whose extracted slew came out
