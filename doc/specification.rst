@@ -315,6 +315,71 @@ mesh, joined to the partitions' M5 straps by stacked vias and to its own rows by
 M5 straps. It is fed from the bump array over the strip, each rail's bumps at a 50
 um pitch, and the sign-off feed points lie on the M9 straps under each bump.
 
+Supply grid
+-----------
+
+The top's grid carries the strip's whole current from the bumps to the partitions' M5 pins and
+to its own rows. It is sized at the sign-off power of the first pass, 372 mW at SS (run
+``top-22-signoff``), which is 0.59 A per rail at 0.63 V, or 2.3 W/mm² over the strip. Each
+rail's bumps stand on a 50 um square pitch, the two rails alternating every 25 um along the strip
+in three common rows, so the strip holds 66 bumps per rail and each carries 8.95 mA. The pads are
+taken as 16 um wide. The top's share of the static drop is 2.5% of 0.63 V, 15.75 mV per rail,
+and the partition's 0.5% comes on top of it.
+
+M8 and M9 are taken at 0.4 ohm per square, the value of sign-off's drop check. The extraction
+rules give 0.34 and 0.36 ohm per square, so the grid is sized on the safe side.
+
+=====  ==========  ============  ==============  ===================================
+Layer  Width (um)  Spacing (um)  Pitch per rail  Sheet resistance per rail
+=====  ==========  ============  ==============  ===================================
+M9     1.6         1.0           6.25 um         0.4 x 6.25 / 1.6 = 1.56 ohm/sq in y
+M8     1.6         1.0           8.1 um          0.4 x 8.1 / 1.6 = 2.03 ohm/sq in x
+M5     0.12        0.072         5.4 um          the top's own rows
+=====  ==========  ============  ==============  ===================================
+
+The 1.0 um spacing between a VDD and a VSS strap is the technology LEF's spacing for straps 1 um
+and wider. Seen from one bump, the mesh acts as a sheet of ``sqrt(1.56 x 2.03) = 1.78`` ohm/sq
+that gives up its current evenly over the bump's 50 x 50 um. A feed point on a 1.6 um strap
+(radius 0.8 um) in a cell of equal area (radius 28.2 um) sees ``I R / 2 pi x (ln(28.2 / 0.8) -
+1/2) = 7.8`` mV, or 1.23%. The first pass's grid (M8 0.8 um every 10.8 um, M9 1.6 um every
+25 um) is a sheet of 5.81 ohm/sq and gives 25 mV (4.0%) by the same estimate.
+
+======================================  =========  ======
+Part of the path                        Drop (mV)  Share
+======================================  =========  ======
+M9 and M8 mesh from the feed points     7.8        1.23%
+Stacks from M8 to the lane's M5 pins    0.8        0.13%
+Lane's M5 pins between stacks           0.8        0.12%
+Total                                   9.4        1.48%
+Allowed to the top                      15.75      2.5%
+======================================  =========  ======
+
+A stacked via from an M8 strap down to an M5 strap has an M6 pad as tall as its cut array, and
+M6 may be no taller than 0.64 um (M6.W.2). The M8 straps stay 1.6 um wide for their resistance,
+and every stack from M5 to M8 is capped at seven rows of cuts at 0.08 um: the array is then
+0.512 um and its M6 pad 0.534 um. Each stack has seven cuts on each of V5, V6 and V7, about
+4 ohm in all. A lane takes about 400 stacks per net from the M8 straps that cross it, about
+0.2 mA a stack. Between stacks 8.1 um apart a 0.12 um M5 pin drops 0.8 mV. The M8 to M9
+crossings hold 14 x 14 cuts.
+
+====  =========  ==============  =======  ============
+Cut   Size (nm)  Spacing (deck)  Pitch    Spacing left
+====  =========  ==============  =======  ============
+V5    24 x 32    33 nm           0.08 um  48 nm
+V6    32 x 32    45 nm           0.08 um  48 nm
+V7    32 x 32    45 nm           0.08 um  48 nm
+V8    40 x 40    57 nm           0.114 um 74 nm
+====  =========  ==============  =======  ============
+
+Over a partition, ``2 x 0.534 / 8.1 = 13%`` of the M6 tracks run into a stack at each pin of its
+net, against 14% for the first pass's grid. Narrower M8 straps of 0.544 um, which need no cap on
+their stacks, reach the same drop only at about twice the straps and stacks (every 3.6 to 4.3 um,
+25 to 30% of the M6 tracks), by the router's static analysis on the first pass's floorplan.
+With M9 every 6.25 um per rail, every 16 um pad covers two or three straps of its rail wherever
+the array stands. Sign-off's feed points are those straps at the bump's row, written into
+``signoff/crs_top.toml`` by ``scripts/bumps.py`` from the M9 entry of ``PDN_STRAPS`` and the
+outline; it stops if a bump has no strap of its rail under its pad.
+
 Budgets
 -------
 
