@@ -133,6 +133,34 @@ endif
 
 FORCE:
 
+# hand-off views of a level in build/LEVEL/handoff: GDS, abstract, Liberty at SS, TT and FF, the
+# final netlist, the extraction and the constraints of both modes. the kit has one set of
+# extraction rules, so one SPEF serves the three corners
+HANDOFF_DIR = $(WORK)/handoff
+HANDOFF_CORNERS = slow:SS typical:TT fast:FF
+
+.PHONY: handoff handoff-level
+handoff:
+	$(MAKE) --no-print-directory handoff-level LEVEL=crs_lane
+	$(MAKE) --no-print-directory handoff-level LEVEL=crs_top
+
+handoff-level: $(RESULTS)/6_final.gds
+	if [ "$$(cat $(RESULTS)/views.stage 2>/dev/null)" != 6_final ]; then rm -f $(RESULTS)/$(LEVEL).lef; fi
+	$(MAKE) --no-print-directory views LEVEL=$(LEVEL) VIEW_STAGE=6_final
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(RESULTS)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
+	$(foreach pair,$(HANDOFF_CORNERS),cp $(RESULTS)/$(LEVEL)_$(firstword $(subst :, ,$(pair))).lib \
+	  $(HANDOFF_DIR)/$(LEVEL)_$(lastword $(subst :, ,$(pair))).lib;)
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp $(PROJECT_DIR)/constraints/$(LEVEL).sdc $(HANDOFF_DIR)/$(LEVEL)_func.sdc
+	cp $(PROJECT_DIR)/constraints/$(LEVEL)_shift.sdc $(HANDOFF_DIR)/$(LEVEL)_shift.sdc
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	ls -l $(HANDOFF_DIR)
+
+
 # equivalence of the last netlist of placement against the source
 EQUIVALENCE_DIR = $(WORK)/equivalence
 EQUIVALENCE_NETLIST = $(RESULTS)/3_place.v
@@ -256,7 +284,7 @@ NET_CAPS = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/net_caps.tcl NET_C
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(MEASURE_DIR) LOG_DIR=$(MEASURE_DIR) RUN_LOG_NAME_STEM=net_caps
 RC_FILE ?=
 
-.PHONY: rc-derive rc-correlation flat-timing skew
+.PHONY: rc-derive rc-correlation rc-split flat-timing skew
 rc-derive:
 	mkdir -p $(MEASURE_DIR)
 	$(NET_CAPS) NET_CAPS_RC= > /dev/null
@@ -270,6 +298,14 @@ rc-correlation:
 	$(MEASURE)/rc_correlation.py --estimates $(MEASURE_DIR)/net_caps/estimates.txt \
 	--lengths $(MEASURE_DIR)/net_caps/lengths.txt --spef $(RESULTS)/6_final.spef --def $(RESULTS)/6_final.def \
 	--table $(MEASURE_DIR)/rc-correlation.txt | tee $(MEASURE_DIR)/rc-correlation.log
+
+# the long nets that rc-correlation finds outside the band, split net by net by cause
+rc-split:
+	mkdir -p $(MEASURE_DIR)
+	$(MEASURE)/rc_split.py --estimates $(MEASURE_DIR)/net_caps/estimates.txt --lengths $(MEASURE_DIR)/net_caps/lengths.txt \
+	--guide $(RESULTS)/route.guide --def $(RESULTS)/6_final.def --spef $(RESULTS)/6_final.spef \
+	--rc $(TECH_LAYER_PARASITICS_FILE) $(RC_FILE) --lef $(TECH_LEF_FILES) \
+	--list $(MEASURE_DIR)/rc-split.txt | tee $(MEASURE_DIR)/rc-split.log
 
 # flat timing of the strip, one router session a mode and corner, and the core clock skew across it
 TOP_RESULTS = $(BUILD)/crs_top/results/asap7/crs_top/flow

@@ -44,6 +44,8 @@ step lane-measure make measure LEVEL=crs_lane
 step top-measure make measure LEVEL=crs_top
 step lane-rc-correlation make rc-correlation LEVEL=crs_lane
 step top-rc-correlation make rc-correlation LEVEL=crs_top
+step lane-rc-split make rc-split LEVEL=crs_lane
+step top-rc-split make rc-split LEVEL=crs_top
 step flat-timing make flat-timing
 step skew make skew
 step lane-scan-shift make scan-shift LEVEL=crs_lane

@@ -202,7 +202,7 @@ def read_spef(path):
 # def
 
 class DefNet:
-    __slots__ = ("name", "use", "rule", "length", "vias", "patches")
+    __slots__ = ("name", "use", "rule", "length", "vias", "patches", "pins")
 
     def __init__(self, name):
         self.name = name
@@ -211,6 +211,7 @@ class DefNet:
         self.length = {}
         self.vias = {}
         self.patches = 0
+        self.pins = []
 
     @property
     def total(self):
@@ -242,6 +243,7 @@ class DefReader:
         self.via_layers = {}
         self.nets = {}
         self.direction = {}
+        self.track_steps = {}
 
     def via_cut(self, name, number):
         if name in self.via_cuts:
@@ -266,6 +268,8 @@ class DefReader:
                     self.design = words[1]
                 elif words[0] == "UNITS" and len(words) >= 4:
                     self.units = float(words[3])
+                elif words[0] == "TRACKS":
+                    self.read_tracks(words, number)
                 elif words[0] == "VIAS":
                     number = self.read_vias(lines, number)
                 elif words[0] == "NETS":
@@ -276,6 +280,21 @@ class DefReader:
         if not self.nets:
             fail(f"{self.path} holds no NETS section")
         return self.nets
+
+    def read_tracks(self, words, number):
+        # TRACKS X|Y start DO count STEP step LAYER layer... ;
+        if len(words) < 10 or words[3] != "DO" or words[5] != "STEP" or words[7] != "LAYER":
+            fail(f"unparsed TRACKS at {self.path}:{number}")
+        try:
+            step = int(words[6])
+        except ValueError:
+            fail(f"unparsed TRACKS at {self.path}:{number}")
+        for layer in words[8:]:
+            if layer != ";":
+                self.track_steps[layer] = min(step, self.track_steps.get(layer, step))
+
+    def segment(self, net, layer, start, end):
+        """Called for each wire of a net in DEF units; readers that keep shapes take it over."""
 
     def read_vias(self, lines, number):
         for number, line in enumerate(lines, number + 1):
@@ -320,9 +339,14 @@ class DefReader:
                 net = None
                 continue
             if token == "(":
+                words = []
                 for number, token in stream:
                     if token == ")":
                         break
+                    words.append(token)
+                if len(words) < 2:
+                    fail(f"unparsed connection in net {net.name} at {self.path}:{number}")
+                net.pins.append((plain_name(words[0]), plain_name(words[1])))
                 continue
             if token != "+":
                 fail(f"unparsed token {token} in net {net.name} at {self.path}:{number}")
@@ -389,6 +413,7 @@ class DefReader:
                     sums = self.direction.setdefault(layer, [0.0, 0.0])
                     sums[0] += across
                     sums[1] += along
+                    self.segment(net, layer, point, (x, y))
                 point = (x, y)
                 continue
             if token == "RECT":

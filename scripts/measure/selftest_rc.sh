@@ -71,6 +71,29 @@ expect correlation_no_lengths fail "cannot read $cases/corr/absent.txt" \
   python3 $measure/rc_correlation.py --lengths $cases/corr/absent.txt --estimates $cases/corr/estimates.txt \
   --spef $cases/rc/extracted.spef
 
+# long-net misses split by cause
+# each named net of the small case misses for one reason, and the split must name it
+split_cases=tests/cases/measure_rc_split
+split="python3 $measure/rc_split.py --min-count 10 --estimates $split_cases/estimates.txt --lengths $split_cases/lengths.txt
+  --def $split_cases/routed.def --spef $split_cases/extracted.spef --rc $split_cases/layer_rc.tcl --lef $split_cases/cells.lef"
+expect split_good pass "" $split --guide $split_cases/route.guide --list $out/rc-split.txt
+for pair in n_lone:few_neighbours n_crowd:many_neighbours n_detour:detour n_layer:layer_change n_vias:vias \
+  n_estimate:estimate_length clk0:clock; do
+  if ! grep -q "^${pair%%:*} ${pair#*:} " "$out/rc-split.txt"; then
+    echo "WRONG split_good does not give ${pair%%:*} the cause ${pair#*:}"
+    sed 's/^/      /' "$out/rc-split.txt"
+    wrong=$((wrong + 1))
+  fi
+done
+expect split_garbled fail "unparsed guide line at $split_cases/route_garbled.guide:4" \
+  $split --guide $split_cases/route_garbled.guide
+expect split_guide_lacks_net fail "long net n_lone is not in the route guides" \
+  $split --guide $split_cases/route_without_n_lone.guide
+expect split_too_few fail "MEASURE rc_split_long_nets 17 100 FAIL" \
+  python3 $measure/rc_split.py --estimates $split_cases/estimates.txt --lengths $split_cases/lengths.txt \
+  --guide $split_cases/route.guide --def $split_cases/routed.def --spef $split_cases/extracted.spef \
+  --rc $split_cases/layer_rc.tcl --lef $split_cases/cells.lef
+
 # flat timing figures
 judge="python3 $measure/flat_timing.py --reuse --mode func=$cases/flat/func.sdc --corner slow"
 expect flat_good pass "" $judge --out $cases/flat_figures/good
