@@ -24,6 +24,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE)/crs_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE)/crs_lane_fast.lib
 export ADDITIONAL_LIBS = $(LANE)/crs_lane_slow.lib
+# the typical libraries serve only the strip's own typical view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE)/crs_lane_typical.lib
 # the lanes' own GDS is merged in, so that the top's GDS holds the partition as drawn
 export ADDITIONAL_GDS = $(LANE)/6_final.gds
 
