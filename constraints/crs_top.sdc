@@ -31,7 +31,7 @@ if {![info exists ::env(SCAN_FREE)]} {
   # with scan_mode free the raw resets would pass the synchronizers' bypass gates into the logic;
   # they do so only in scan mode, in which the shift mode holds both resets inactive, so the flow
   # times the functional reset paths alone, as sign-off's two modes do
-  set_disable_timing -from A2 -to Y [get_cells *u_bypass]
+  set_disable_timing -from A2 -to Y [get_cells -hierarchical *u_bypass]
 }
 
 # drivers and loads
