@@ -77,6 +77,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export SCAN_CHAINS = {core_clk 4 0}
 export SCAN_ROW_PITCH = 2.16
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 # setup margins by stage, from each stage's optimism against the routed result on the worst 100
 # endpoints (run records lane-06 and top-21): each stage repairs to its margin, and its slack less

@@ -35,6 +35,8 @@ if {[info exists ::env(SCAN_HOP_BUFFER)]} {
   set hop_limit [expr {round($hop_length * 1000)}]
 }
 set hops 0
+set port_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+if {$port_master eq "NULL"} { error "scan: no master $::env(SCAN_PORT_BUFFER)" }
 
 proc stretch_of {x edges} {
   set index 0
@@ -145,6 +147,22 @@ foreach chain_set $::env(SCAN_CHAINS) {
       set net [output_net $inst]
       set previous $inst
     }
+    # port buffer
+    # the last flop also drives functional logic, so the port gets a buffer of its own beside
+    # it; timing repair had removed the flow's port buffer there and left the flop on the port
+    set buffer [odb::dbInst_create $block $port_master scan_out_buffer_$bit]
+    lassign [[lindex $order end] getLocation] x0 y0
+    $buffer setLocation $x0 $y0
+    $buffer setPlacementStatus PLACED
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} { $term connect $net }
+    }
+    set net [odb::dbNet_create $block scan_out_buffer_${bit}_net]
+    foreach term [$buffer getITerms] {
+      if {[$term isOutputSignal]} { $term connect $net }
+    }
+    $buffer setDoNotTouch 1
+
     set out [$block findBTerm scan_out\[$bit\]]
     set tie [$out getNet]
     if {$tie ne "NULL"} {
