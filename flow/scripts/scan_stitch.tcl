@@ -37,6 +37,7 @@ if {[info exists ::env(SCAN_HOP_BUFFER)]} {
 set hops 0
 set port_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 if {$port_master eq "NULL"} { error "scan: no master $::env(SCAN_PORT_BUFFER)" }
+set core [$block getCoreArea]
 
 proc stretch_of {x edges} {
   set index 0
@@ -148,10 +149,14 @@ foreach chain_set $::env(SCAN_CHAINS) {
       set previous $inst
     }
     # port buffer
-    # the last flop also drives functional logic, so the port gets a buffer of its own beside
-    # it; timing repair had removed the flow's port buffer there and left the flop on the port
+    # the last flop also drives functional logic, so the port gets a buffer of its own at the
+    # pin, which repair keeps; it had removed the flow's port buffer there and left the flop on
+    # the port. the wire from the flop to the buffer stays free for repair
+    set out [$block findBTerm scan_out\[$bit\]]
+    set pin [[lindex [$out getBPins] 0] getBBox]
+    set x0 [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y0 [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
     set buffer [odb::dbInst_create $block $port_master scan_out_buffer_$bit]
-    lassign [[lindex $order end] getLocation] x0 y0
     $buffer setLocation $x0 $y0
     $buffer setPlacementStatus PLACED
     foreach term [$buffer getITerms] {
