@@ -408,6 +408,32 @@ path 300 ps of margin for clock skew between the levels and for detours; the
 first pass's 578 um left 250 ps. The same holds for outputs in the other direction. Most top paths are
 much shorter, since each lane's bus slice stands in the channel next to it.
 
+Technology set-up
+-----------------
+
+``make tech`` writes each level's set-up from the installed ASAP7 platform at build time
+(``flow/tech/make_tech.tcl``, into ``build/tech/LEVEL``). It only bars cells or tightens rules:
+
+======================  =================================================================
+Item                    Set-up
+======================  =================================================================
+Dont-use cells          The platform's list (``*x1p*``, ``*xp*``), ``DFFHQx4`` and
+                        ``DFFLQx4``, which have no scan twin, every ICG (the clock-gate
+                        wrapper instantiates its own) and the scan flops, which the scan
+                        swap places after the floorplan. Synthesis also bars the RVT and
+                        SLVT cells, so that it maps in LVT alone
+Clock cells             LVT buffers from x4 to x12; the lane's tree drops x4 and x5
+SLVT cap                25% of the cells at each level; repair swaps the cells with most
+                        slack back to LVT where the cap is passed (``slvt_cap.tcl``)
+Layer limits            Signals M2 to M5 in the lane and M2 to M7 at the top, clocks from
+                        M4; the platform's global-route adjustment is kept
+Per-layer RC            The larger of the platform's and the extraction rules' resistance;
+                        capacitance and via values fitted to this block's extraction
+                        (``flow/tech/layer_rc_LEVEL.tcl``, written by
+                        ``scripts/measure/derive_rc.py``) come last and replace the
+                        platform's; M8 and M9 take the rules' resistance
+======================  =================================================================
+
 Verification
 ------------
 

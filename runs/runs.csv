@@ -68,3 +68,8 @@ top-20-first-route,c2c4096,crs_top,6_final,-10.7,-17.4,n/a,n/a,63,n/a,n/a
 top-21-bounded-tree,be87cf0,crs_top,6_final,2.0,0.0,n/a,n/a,0,n/a,n/a
 lane-07-signoff,0da8fbc,crs_lane,signoff,120.2,0.0,13.0,n/a,0,5143.7,26331
 top-22-signoff,0da8fbc,crs_top,signoff,-4440.9,-4440.9,12.9,n/a,0,13512,49866
+lane-08-reshape,66aa01a,crs_lane,6_final,123.3,0.0,10.2,0,0,n/a,n/a
+lane-08-reshape,55bf91c,crs_lane,6_final,78.4,0.0,n/a,0,0,n/a,n/a
+top-23-reshape,90df0fc,crs_top,6_final,80.4,0.0,11.6,0,0,n/a,n/a
+top-23-reshape,55bf91c,crs_top,6_final,83.5,0.0,n/a,0,0,n/a,n/a
+top-24-grid,718db76,crs_top,signoff,103.6,0.0,4.3,n/a,0,14723,49340
