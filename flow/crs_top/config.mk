@@ -86,16 +86,9 @@ export PDN_MACRO_CONNECTS = {crs_lane {M5 M8 -cut_pitch {0.08 0.08} -max_rows 7}
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.65
-# the center's modules stand in bands across it in the order of the data: the framer below the
-# record pins, the ring master, and the gatherer above the column pins. each lane's bus slice keeps
-# to the channel beside its bus pins, for lanes 3 and 4 a channel's width inside the center. the
-# regions hold through global placement alone, and global placement keeps none of its own
-# buffering, since its buffers would join no region and be pushed out of the center
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/strip_regions.tcl
-export CENTER_BANDS = {u_framer 0.35 1.0} {u_ring_master 0.3 0.35} {u_gatherer 0.0 0.3}
-export CENTER_PORT_ROOM = 2
-export LANE_SLICE_PINS = bus_*
-export GPL_KEEP_OVERFLOW = 0
+# the gatherer's queues belong in the center, where their heads drive the column pins
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/anchors.tcl
+export CENTER_CAPTURE = u_gatherer
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export SCAN_CHAINS = {core_clk 4 -5} {ring_clk 1 -1}
 export SCAN_ROW_PITCH = 2.16
