@@ -9,16 +9,31 @@ their rules are in :doc:`interface`, and the strip's plan in
 Placement and power
 -------------------
 
-The strip is a hardened block of about 1,280 x 124 um (run ``top-19`` in
-``runs/``, placed but not yet routed). The record input pins stand at the middle
-of its north edge, facing the host DMA block, and the column output pins at the
-middle of its south edge, facing the column encoder. The ring pins and
-``ring_clk`` stand on the west edge, ``core_clk`` at the north center, and each
-lane's scan pins on the north edge above that lane. The strip routes signals on
-M1 to M7. M8 and M9 carry its supply mesh, which the chip feeds from the bump
-array over the strip, each rail's bumps at a 50 um pitch. The IR-drop budget of
-the strip is 3% of VDD per rail at SS, of which 0.5% is spent inside the lanes
-and 2.5% in the top mesh.
+The strip is a hardened block of 1,112.544 x 144.72 um (161,007 um², 7.69 to 1), whose
+abstract, Liberty views and GDS ``make handoff`` writes to ``build/crs_top/handoff``. Its pins:
+
+=======================  ================================  ==========  ===========================
+Pins                     Edge                              Layers      Faces
+=======================  ================================  ==========  ===========================
+``rec_*``                north, over the center            M5, M7      host DMA block
+``core_clk``             north, over the center            M5, M7      clock source
+``col_*``                south, over the center            M5, M7      column encoder
+``ring_*``, ring_clk     west                              M4, M6      the chip's register ring
+``scan_in``, scan_out    north, above the lane they serve  M5, M7      test access
+scan_en, scan_mode       north, over the center            M5, M7      test access
+VDD, VSS                 straps over the whole strip       M9          bump array
+=======================  ================================  ==========  ===========================
+
+The strip routes signals on M1 to M7 and leaves M8 and M9 to its supply mesh (M8 1.6 um every
+8.1 um per rail, M9 1.6 um every 6.25 um per rail). The chip must feed that mesh from a bump
+array over the strip, each rail's bumps on a 50 um pitch with pads of about 16 um, so that every
+pad covers two or three M9 straps of its rail; sign-off's feed points are those straps
+(``signoff/crs_top.toml``, written by ``scripts/bumps.py``). Static IR drop is 3% of VDD per
+rail at SS, 0.5% inside the lanes and 2.5% in the top mesh. The drop that the release run
+measured in the top mesh (``runs/signoff.csv``) leaves the rest of the 2.5% for the chip's
+package and bumps above the strip. The power of the workload at SS is in the same run; the
+SRAMs in it count 4 mW (256x128), 2.5 mW (256x64) and 1.5 mW (128x64), and since their timing
+and power views are typical only, power and drop are estimates.
 
 Clocks and resets
 -----------------
@@ -56,8 +71,29 @@ ENABLE, then write MODE, RECLEN and RUN.
 Scan
 ----
 
-The strip has 33 scan chains: four per lane on bits ``4k+3:4k`` of ``scan_in``
-and ``scan_out``, four of its own on ``core_clk`` at bits 28 to 31 and one on
-``ring_clk`` at bit 32. ``scan_en`` is also the test enable of every clock gate,
-and ``scan_mode`` bypasses the reset synchronizers. The chains are stitched by
-location after placement, so their lengths are in the run records.
+The strip has 33 scan chains, shifted at 100 MHz with ``scan_en`` and ``scan_mode`` high:
+
+==============  =============  =============  =========================================
+Bits            Clock          Flops          Chain
+==============  =============  =============  =========================================
+4k+3 to 4k      core_clk       1,740 each     the four chains of lane k (k = 0 to 6)
+28 to 31        core_clk       about 4,950    the strip's own core chains
+32              ring_clk       130            the ring side of the ring master
+==============  =============  =============  =========================================
+
+The chains are stitched by location after placement, so their exact lengths follow the layout
+and are printed by ``make scan-shift``. Every chain ends on a buffer of its own at its port.
+``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset
+synchronizers through a kept multiplexer, so that in scan mode the reset pins reach the flops
+directly. Since ``SDFHx1`` has only ``QN``, a chain inverts where it holds an odd number of
+flops and inverters; ``make scan-shift`` reports each chain's length and sense (release run: the
+lanes' chains and chains 28 and 32 non-inverting, chains 29 to 31 inverting).
+
+Slot 7 and the chunk metadata
+-----------------------------
+
+With LANES = 7, slot 7 of the column output has no lane: its data, keep and flag bits are
+always zero, and the column encoder must ignore it. Every chunk's metadata (sequence number,
+record count, first column and column count) rides in the flag bits of the chunk's first word;
+the encoder must keep it with the chunk and rebuild the record order from the sequence numbers,
+as :doc:`interface` describes.

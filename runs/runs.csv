@@ -73,3 +73,5 @@ lane-08-reshape,55bf91c,crs_lane,6_final,78.4,0.0,n/a,0,0,n/a,n/a
 top-23-reshape,90df0fc,crs_top,6_final,80.4,0.0,11.6,0,0,n/a,n/a
 top-23-reshape,55bf91c,crs_top,6_final,83.5,0.0,n/a,0,0,n/a,n/a
 top-24-grid,718db76,crs_top,signoff,103.6,0.0,4.3,n/a,0,14723,49340
+release-01-signoff,8ad8482,crs_lane,signoff,62.6,0.0,6.3,n/a,0,5128.8,26423
+release-01-signoff,8ad8482,crs_top,signoff,92.8,0.0,10.7,n/a,0,14066,49281

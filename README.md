@@ -11,50 +11,57 @@ field walker, extractor, decimal converter and column writer around seven SRAMs.
 
 ![Routed strip](runs/top_routed.png)
 
-The design is **not signed off**. The partition `crs_lane` gives SIGNOFF PASS
-(whole run `lane-07-signoff`). The top `crs_top` reaches GDS with the seven
-routed partitions; its whole sign-off run (`top-22-signoff`) fails on crossings
-and one output path, both from the reset synchronizer's scan bypass, and on IR
-drop and grid vias of its M8 and M9 mesh. These, and three of the project's own
-targets, stand in `signoff/pending`.
+The design is **not signed off**. In the run of `make signoff` from a clean
+checkout of commit `8ad8482` (run record `release-01-signoff`), the partition
+`crs_lane` gives SIGNOFF PASS and the top `crs_top` fails only on its static IR
+drop (7.50% on VDD and 5.27% on VSS against 2.5%). The strip is 1,112.5 x 144.7 um (7.69 to 1). Open items stand in
+`signoff/pending` with their best figures and causes: the top's IR drop, the
+stage-slack target of the lane, and the long-net capacitance correlation of both
+levels. The placement of the top still rests on anchoring the gatherer's capture
+flops; placement regions from the center's data flow held three seeds within
+5.5 ps but overflowed global route at the slices of lanes 3 and 4
+(`runs/top-25-regions.rst`). There is no release yet.
 
-The RTL is frozen at commit `0da8fbc`. Later RTL changes need a reason from a
-report, a review or a failing test, given in their commit.
+The RTL was frozen at commit `0da8fbc`. Two changes followed, each with its
+reason in its commit: the reset synchronizers' scan bypass as kept cells
+(`59ddaed`, from sign-off's crossing report) and the lane's converter built
+without its unreachable program check (`88e987c`, from a surviving mutant).
 
 ## Targets and results
 
-Layout figures are from the flow of commit `0da8fbc` and later (lane
-`lane-07-signoff`, top `top-22-signoff`), at SS with the extracted parasitics
-unless stated. Paths that touch the SRAMs rest on their typical-only timing
-views, derated 10%, and are estimates in that respect.
+Figures are from the run of `make signoff` on a clean checkout of commit
+`8ad8482` (`runs/release-01-signoff.rst`, `runs/signoff.csv`), at SS with the
+extracted parasitics unless stated. Paths that touch the SRAMs, and the power and
+drop, rest on the SRAMs' typical-only views and are estimates in that respect.
 
 | Target | Limit | crs_lane | crs_top | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.0 GHz | sign-off setup +120.2 ps | flat timing of the strip +53.9 ps on the layout of `0da8fbc`; on the last layout sign-off finds one reset path to `ring_out_valid` 4.44 ns short | lane met; top open |
-| Hold (FF) | 0 ps | sign-off +13.0 ps | flat timing +13.0 ps (`0da8fbc`), +11.2 ps (last layout) | met |
-| Port budgets: records 400 ps in, columns 450 ps out, ring 5 ns | as limits | partition's own 600 ps each way, met | all but the reset path above | top open |
-| Core skew through the hierarchy | 100 ps | | 87.8 ps at SS, 77.4 at FF on the last layout (`make skew`) | met |
-| SLVT share | 25% | 6.0% | 2.5% | met |
-| Partition utilization | 52% at the final layout | 51.3% | | met |
+| Core clock, SS 0.63 V 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.0 GHz | sign-off setup +62.6 ps | sign-off setup +92.8 ps (lanes by their views); flat timing of the strip +57.2 ps | met |
+| Hold (FF) | 0 ps | sign-off +6.3 ps | sign-off +10.7 ps; flat timing +7.2 ps | met |
+| Port budgets: records 400 ps in, columns 450 ps out, ring 5 ns | as limits | partition's own 600 ps each way, met | met (sign-off slack) | met |
+| Core skew through the hierarchy | 100 ps | | 83.6 ps at SS, 68.5 at FF, 73.2 at TT (`make skew`) | met |
+| SLVT share | 25% | 4.13% | 3.34% | met |
+| Partition utilization | 52% at the final layout | 51.25% | | met |
 | Top channels | 12 um | | 11.904 um | met |
-| Static IR drop, per rail | 0.5% partition, 2.5% top | sign-off ir passed | 5.84% VDD, 6.04% VSS | lane met; top pending |
-| Global-route capacitance against extraction | 10% median per layer; 20% on 95% of nets over 20 um | medians within 1.0%; 88.5% | medians within 1.2%; 84.7% | medians met; the 95% pending after three attempts |
-| Stage slack against routed, worst 100 endpoints | no more than 20 ps better | place -12.2, tree -34.7, global route 21.5 ps | place 67.2, tree 45.6, global route -13.1 ps | pending after three attempts |
-| Throughput, 296-byte workload | 63.0 B/cycle (set for 8 lanes; 55.1 for 7) | | 56.00 B/cycle | pending: the locked figure assumes eight lanes |
-| Testbench | all pass | 16 items, as an instance of the strip | 16 items; 36 of 36 runs from random starts | met |
-| Coverage, lines and branches | 90% | passed (sign-off coverage) | passed | met |
-| Mutants | sign-off's bars | passed | passed | met |
-| Scan shift through every chain | all chains | 4 of 4 chains of 1,740 flops | each lane copy's chains pass; the strip's own chains passed on the placed netlist (Icarus), not yet on the routed one | top open |
-| Four-state run, no unknown control output after reset | none | none (RTL) | none (RTL) | met on RTL; netlists not run |
-| Cells at synthesis | plan 25,000 and 18,000 | 26,331 | about 49,000 (7 lanes, 16-beat staging) | LANES set to 7 from the first counts |
+| Outline | 17,750 and 163,000 um²; strip about 8 to 1 | 17,670 um² | 161,007 um², 7.69 to 1 | met |
+| Static IR drop, per rail | 0.5% partition, 2.5% top | sign-off ir passed | 7.50% VDD, 5.27% VSS | top pending |
+| Global-route capacitance against extraction | 10% median per layer; 20% on 95% of nets over 20 um | medians within 1.7%; 86.43% | medians within 2.4%; 84.69% | medians met; the 95% pending |
+| Stage slack against routed, worst 100 endpoints | no more than 20 ps better | place 99.8, tree 47.7, global route 32.5 ps | place -10.2, tree -12.9, global route 0.7 ps | top met; lane pending |
+| Throughput, 296-byte workload | 55.1 B/cycle for 7 lanes | | 56.00 B/cycle | met |
+| Testbench, coverage, mutants | all pass; sign-off's bars | passed | passed | met |
+| Scan shift through every chain | all chains | 4 of 4 chains of 1,740 flops | 33 of 33 chains, routed netlists | met |
+| Four-state run, no unknown control output after reset | none | none (RTL and final netlist) | none (RTL and final netlist) | met |
+| Top placement independent of the seed | 3 seeds within 20 ps | | regions gave 5.5 ps but did not route; the anchors stay | open |
+| Cells at synthesis | plan 25,000 and 50,000 | 26,423 | 49,281 | |
 
-What is open: the top's crossing and output items, both from the reset
-synchronizer's scan bypass, and its grid's IR drop and via faults
-(`runs/top-22-signoff.rst`); the scan shift of the
-top's own chains, whose simulation ran past its time limit; the four-state run of
-the netlists; the long-net correlation and the stage-slack targets, pending with
-their best figures; and the throughput goal, whose locked figure was set for
-eight lanes while the lane count of seven follows from the first synthesis.
+What is open: the top's static IR drop, which only the release run measured with
+the lanes' power counted (`signoff/pending`); the lane's stage slack, whose worst
+endpoints are the record bus capture flops; the long-net capacitance correlation of
+both levels, whose largest cause is coupling to neighbours that the router leaves
+free beside many wires (`runs/rc-01-misses-by-cause.rst`); and the top's placement,
+which still rests on anchoring the gatherer's capture flops. `make handoff` was
+run on the lane only; the top's hand-off views were not built, and no release
+has been made.
 
 ## Use
 
@@ -65,11 +72,14 @@ eight lanes while the lane count of seven follows from the first synthesis.
 | `make final LEVEL=crs_lane` | Synthesis to GDS of a level (`crs_lane`, `crs_top`); `place`, `cts`, `grt`, `route` stop earlier |
 | `make views LEVEL=crs_lane` | The partition's abstract and its Liberty views, one corner a session |
 | `make measure LEVEL=...` | Utilization, channels, SLVT share and stage slack against routed |
-| `make rc-derive`, `make rc-correlation` | Per-layer RC fitted to extraction, and the global-route estimate against it |
+| `make rc-derive`, `make rc-correlation`, `make rc-split` | Per-layer RC fitted to extraction, the global-route estimate against it, and its misses split by cause |
 | `make flat-timing`, `make skew` | Flat timing of the strip in both modes and three corners, and core skew across the hierarchy |
-| `make scan-shift LEVEL=...`, `make four-state` | Scan shift through every chain of a final netlist; four-state run after reset |
+| `make scan-shift LEVEL=...` | Scan shift through every chain of a level's final netlist |
+| `make four-state`, `make four-state-final LEVEL=...` | Four-state run after reset, of both levels' RTL and of a level's final netlist |
 | `make bench`, `make rates` | The strip testbench's runs; bytes per cycle against record length |
-| `make floorplan-check`, `make equivalence` | Floorplan and scan targets on the placed DEF; the placed netlist against the RTL |
+| `make floorplan-check`, `make floorplan-check-outline` | Floorplan and scan targets on the placed DEF; both outlines against their area goals and the strip's aspect |
+| `make equivalence` | The placed netlist against the RTL |
+| `make handoff` | Hand-off views of both levels in `build/crs_lane/handoff` and `build/crs_top/handoff`: GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF (one set of extraction rules serves all three corners) and the SDC of each mode |
 
 Sign-off is the installed `signoff` command, configured in `signoff/` for each
 level (`signoff run signoff/crs_lane.toml`, then `signoff/crs_top.toml`). The
