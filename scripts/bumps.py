@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Feed points of the strip's supply nets: the M9 straps under each bump of the bump array."""
+"""Feed points of the strip's supply nets: the M9 straps under each bump of the bump array, along the pad."""
 
 import argparse
 import os
@@ -62,14 +62,17 @@ def bump_array(width, height, pitch, pad):
     return bumps
 
 
-def feed_points(bumps, centres, pad):
+def feed_points(bumps, centres, pad, strap_width):
+    """A point every strap width along each strap under the pad, so that the squares tile its overlap."""
+    steps = max(1, int(pad / strap_width))
     points = {net: [] for net in NETS}
     for net in NETS:
         for x, y in bumps[net]:
             under = [centre for centre in centres[net] if abs(centre - x) <= pad / 2]
             if not under:
                 sys.exit(f"bumps: no {net} strap lies under the bump at ({x:.3f}, {y:.3f}); the M9 pitch is too coarse for a {pad} um pad")
-            points[net].extend((centre, round(y, 3)) for centre in under)
+            low = y - (steps - 1) * strap_width / 2
+            points[net].extend((centre, round(low + step * strap_width, 3)) for centre in under for step in range(steps))
     return points
 
 
@@ -96,11 +99,12 @@ def main():
     core = numbers(config["CORE_AREA"], "CORE_AREA", 4)
     width, height = args.die if args.die else (die[2] - die[0], die[3] - die[1])
     core_low, core_high = core[0] - die[0], width - (die[2] - core[2])
-    centres = strap_centres(strap_rule(config["PDN_STRAPS"], args.layer), core_low, core_high)
+    rule = strap_rule(config["PDN_STRAPS"], args.layer)
+    centres = strap_centres(rule, core_low, core_high)
 
     # bumps and the straps under them
     bumps = bump_array(width, height, args.pitch, args.pad)
-    points = feed_points(bumps, centres, args.pad)
+    points = feed_points(bumps, centres, args.pad, rule[0])
 
     if args.format == "vsrc":
         if not args.net:
@@ -109,7 +113,7 @@ def main():
         text = "".join(f"{x:.3f}, {y:.3f}, 0.1, {volts}\n" for x, y in points[args.net])
     else:
         lines = [f"# written by scripts/bumps.py for a die of {width:g} x {height:g} um: "
-                 f"each rail's bumps at {args.pitch:g} um, {args.pad:g} um pads, feed points on the {args.layer} straps under each",
+                 f"each rail's bumps at {args.pitch:g} um, {args.pad:g} um pads, feed points along the {args.layer} straps under each",
                  "[power]"]
         for net in NETS:
             entries = [f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points[net]]
