@@ -14,7 +14,7 @@ WORK = $(BUILD)/$(LEVEL)
 SYNTH_DIR = $(WORK)/synth
 RESULTS = $(WORK)/results/asap7/$(LEVEL)/flow
 # the measurement scripts in flow/scripts read layouts and change none
-MEASURE_TCL = %/endpoint_slack.tcl %/net_caps.tcl %/flat_timing.tcl
+MEASURE_TCL = %/endpoint_slack.tcl %/net_caps.tcl %/flat_timing.tcl %/ir_partitions.tcl
 FLOW_FILES = $(CONFIG) $(filter-out $(MEASURE_TCL),$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
 
 -include $(TECH_DIR)/tech.mk
