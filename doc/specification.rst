@@ -339,20 +339,40 @@ M5     0.12        0.072         5.4 um          the top's own rows
 
 The 1.0 um spacing between a VDD and a VSS strap is the technology LEF's spacing for straps 1 um
 and wider. Seen from one bump, the mesh acts as a sheet of ``sqrt(1.56 x 2.03) = 1.78`` ohm/sq
-that gives up its current evenly over the bump's 50 x 50 um. A feed point on a 1.6 um strap
-(radius 0.8 um) in a cell of equal area (radius 28.2 um) sees ``I R / 2 pi x (ln(28.2 / 0.8) -
-1/2) = 7.8`` mV, or 1.23%. The first pass's grid (M8 0.8 um every 10.8 um, M9 1.6 um every
-25 um) is a sheet of 5.81 ohm/sq and gives 25 mV (4.0%) by the same estimate.
+that gives up its current evenly over the bump's 50 x 50 um. A bump's pad contacts each M9 strap
+of its rail that it covers over the pad's 16 um, so the feed is taken as a 1.6 x 16 um patch on
+each of two or three straps, about a disc of 4 um radius, in a cell of equal area (radius 28.2
+um): ``I R / 2 pi x (ln(28.2 / 4) - 1/2) = 3.7`` mV, or 0.59%. A feed of one 1.6 um square a
+strap (radius 0.8 um) would see 7.8 mV by the same estimate. In the routed strip the drop
+analysis below reads 9.1 mV (1.44%) with one square a strap and 6.3 mV (1.00%) with the squares
+along the pad (run ``top-26-ir``). The first pass's grid (M8 0.8 um every 10.8 um, M9 1.6 um every 25 um) is a sheet of 5.81
+ohm/sq and gives 25 mV (4.0%) with one square a strap.
 
 ======================================  =========  ======
 Part of the path                        Drop (mV)  Share
 ======================================  =========  ======
-M9 and M8 mesh from the feed points     7.8        1.23%
+M9 and M8 mesh from the pads            3.7        0.59%
 Stacks from M8 to the lane's M5 pins    0.8        0.13%
 Lane's M5 pins between stacks           0.8        0.12%
-Total                                   9.4        1.48%
+Total                                   5.3        0.84%
 Allowed to the top                      15.75      2.5%
 ======================================  =========  ======
+
+The ends of the strip lie up to 45 um beyond the last bump of a rail, so the drop is largest
+there. ``make ir-partitions`` analyses the routed strip with each lane's current drawn evenly at
+the 414 stacks that land on its pins of each net, the lane's own run's power, and the top's cells
+at the top's sign-off power, fed at the sign-off feed points, with M8 and M9 at 0.4 ohm per
+square. It gives the figures in the runs table; the worst points are the lanes' stacks at the
+east end (VDD) and the west end (VSS). The lane's M5 pins between the stacks, about 0.8 mV by
+the estimate above, fall between this analysis and the lane's own, which feeds its pins along
+their whole length.
+
+Sign-off's drop check takes a hardened block as one load on each supply pin. It draws the lane's
+whole current at one node a pin in the middle of its pin shapes, so that about 3.6 mA runs along
+each 0.12 um M5 pin of the lane, through about 4 um of it from the nearest stacks, to that row,
+and reads about 6% whatever the top's mesh. Since the lane's cells draw their current over its
+whole area through its own grid, that figure does not describe the strip. The item stands in
+``signoff/pending`` as a fault of the check, and ``make ir-partitions`` stands in for it.
 
 A stacked via from an M8 strap down to an M5 strap has an M6 pad as tall as its cut array, and
 M6 may be no taller than 0.64 um (M6.W.2). The M8 straps stay 1.6 um wide for their resistance,
@@ -376,9 +396,9 @@ net, against 14% for the first pass's grid. Narrower M8 straps of 0.544 um, whic
 their stacks, reach the same drop only at about twice the straps and stacks (every 3.6 to 4.3 um,
 25 to 30% of the M6 tracks), by the router's static analysis on the first pass's floorplan.
 With M9 every 6.25 um per rail, every 16 um pad covers two or three straps of its rail wherever
-the array stands. Sign-off's feed points are those straps at the bump's row, written into
-``signoff/crs_top.toml`` by ``scripts/bumps.py`` from the M9 entry of ``PDN_STRAPS`` and the
-outline; it stops if a bump has no strap of its rail under its pad.
+the array stands. Sign-off's feed points are 1.6 um squares along those straps, one every 1.6 um
+over the pad, written into ``signoff/crs_top.toml`` by ``scripts/bumps.py`` from the M9 entry of
+``PDN_STRAPS`` and the outline; it stops if a bump has no strap of its rail under its pad.
 
 Budgets
 -------

@@ -75,3 +75,4 @@ top-23-reshape,55bf91c,crs_top,6_final,83.5,0.0,n/a,0,0,n/a,n/a
 top-24-grid,718db76,crs_top,signoff,103.6,0.0,4.3,n/a,0,14723,49340
 release-01-signoff,8ad8482,crs_lane,signoff,62.6,0.0,6.3,n/a,0,5128.8,26423
 release-01-signoff,8ad8482,crs_top,signoff,92.8,0.0,10.7,n/a,0,14066,49281
+top-26-ir,5f71fc2,crs_top,signoff ir,n/a,n/a,n/a,n/a,n/a,n/a,n/a
