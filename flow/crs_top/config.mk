@@ -86,9 +86,17 @@ export PDN_MACRO_CONNECTS = {crs_lane {M5 M8 -cut_pitch {0.08 0.08} -max_rows 7}
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.65
-# the gatherer's queues belong in the center, where their heads drive the column pins
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/anchors.tcl
-export CENTER_CAPTURE = u_gatherer
+# the center's modules stand in bands across it in the order of the data: the framer below the
+# record pins, the ring master, and the gatherer above the column pins. each lane's bus slice keeps
+# to a strip beside its bus pins, a channel wide. the regions hold through global placement alone,
+# and global placement keeps none of its own buffering, since its buffers would join no region
+# and be pushed out of the center
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/strip_regions.tcl
+export CENTER_BANDS = {u_framer 0.3 1.0} {u_ring_master 0.25 0.3} {u_gatherer 0.0 0.25}
+export CENTER_PORT_ROOM = 2
+export LANE_SLICE_PINS = bus_*
+export LANE_SLICE_DENSITY = 0.38
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export SCAN_CHAINS = {core_clk 4 -5} {ring_clk 1 -1}
 export SCAN_ROW_PITCH = 2.16
