@@ -113,7 +113,9 @@ First review
      - medium
      - 0.5% to the partition and 2.5% to the top, judged at SS, with each rail's
        bumps at a 50 um pitch.
-     - Sign-off's ``ir`` check at both levels (not yet run)
+     - Sign-off's ``ir`` check of the lane (``release-02-signoff``); at the
+       top, ``make ir-partitions``, since sign-off's check draws each lane's
+       current at one point (``top-26-ir``)
    * - DR-13
      - An 8 KB record arrives in 128 cycles but leaves on one bus in 256, and the
        next record waits behind it, so the input rate falls to about 33 bytes per
@@ -207,12 +209,13 @@ same way.
        (M6.W.2), so every M8-to-M5 stack fails whatever the cut pitch, and a
        wider M8 for the IR drop makes it worse.
      - high
-     - M8 straps that drop to M5 are at most 0.544 um wide, the 2.5% share comes
-       from a finer M8 pitch, and each stack's cut pitch keeps the V6 spacing.
-       The IR estimate counts the smaller via arrays.
+     - The M8 straps stay 1.6 um wide for their resistance, and every stack
+       from M5 to M8 is capped at seven rows of cuts at 0.08 um (0.512 um, an
+       M6 pad of 0.534 um). Each stack's cut pitch keeps the V6 spacing, and
+       the IR estimate counts the smaller via arrays.
      - One crossing checked against the DRC rules before a full run, then
-       sign-off's ``drc`` and ``ir`` checks of the top (run records
-       ``top-24-grid`` and the top's whole sign-off run)
+       sign-off's ``drc`` check and ``make ir-partitions`` of the top (run
+       records ``top-24-grid``, ``top-26-ir`` and ``release-02-signoff``)
    * - DR-15
      - The revision counted seven channels and no height beyond the lanes:
        ``7 x 124.416 + 7 x 11.904 + 170.112 + 12 = 1,136.4`` um by 144.72 um is

@@ -76,3 +76,7 @@ top-24-grid,718db76,crs_top,signoff,103.6,0.0,4.3,n/a,0,14723,49340
 release-01-signoff,8ad8482,crs_lane,signoff,62.6,0.0,6.3,n/a,0,5128.8,26423
 release-01-signoff,8ad8482,crs_top,signoff,92.8,0.0,10.7,n/a,0,14066,49281
 top-26-ir,5f71fc2,crs_top,signoff ir,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-27-regions-seed1,d07b769,crs_top,3_place,221.5,n/a,n/a,n/a,n/a,n/a,n/a
+top-27-regions-seed2,d07b769,crs_top,3_place,208.1,n/a,n/a,n/a,n/a,n/a,n/a
+top-27-regions-seed3,d07b769,crs_top,3_place,224.6,n/a,n/a,n/a,n/a,n/a,n/a
+top-27-regions-seed3,d07b769,crs_top,6_final,133.5,n/a,9.1,56,0,n/a,n/a
