@@ -68,6 +68,7 @@ through ``make final``; the others ran the flow's stages directly with the same 
 routed worst setup path carries three hold buffers (about 95 ps) that the tree stage's repair put
 on a framer side-queue path.
 
-Not run here: sign-off of these layouts, which the release run does at 8 threads. The 16.5 ps
+The runs used the files of ``d07b769`` before their comments were last edited. Not run here:
+sign-off of these layouts, which the release run does at 8 threads. The 16.5 ps
 spread stands close to the 20 ps target, and the read-out rule assumes that synthesis keeps
 building the multiplexers on the slice side, as it does now.
