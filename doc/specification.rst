@@ -263,6 +263,16 @@ pins of each lane stand on the strip's north edge above that lane, because from
 the north center the end lanes' scan outputs missed the 450 ps output budget of
 the functional mode.
 
+Placement regions hold this order through global placement, so that the result
+does not rest on the placer's seed. The framer takes the north 70% of the
+center's rows, the ring master the next 5% and the gatherer the south 25%, each
+band a channel's width clear of the center's edges, and each lane's bus slice a
+channel-wide strip beside its bus pins. Synthesis builds each side queue's read
+multiplexer into the first slice of its side, so a gate under a slice whose
+inputs all come from one band joins that band, and only the slice registers'
+data cross into the slice. The regions are removed before repair
+(``flow/scripts/strip_regions.tcl``, run ``top-27-regions``).
+
 Each bus slice, each reset pipeline flop and each repeater of the links, credits,
 ring and clock trunk stands in the channel next to the lane that it serves, or in
 the center for lanes 3 and 4, since no top cell can stand over a partition. The
