@@ -4,47 +4,116 @@ Integration notes
 These notes are for the chip team that places two strips, one per PCIe Gen5 x16
 host port, between the host DMA block and the column encoder. The ports and
 their rules are in :doc:`interface`, and the strip's plan in
-:doc:`specification`.
+:doc:`specification`. Figures are from the release run (``release-02-signoff``,
+commit ``bee1b96``) unless a row names another run.
 
-Placement and power
--------------------
+Views
+-----
 
-The strip is a hardened block of 1,112.544 x 144.72 um (161,007 um², 7.69 to 1), whose
-abstract, Liberty views and GDS ``make handoff`` writes to ``build/crs_top/handoff``. Its pins:
+``make handoff`` writes the strip's views to ``build/crs_top/handoff`` and the
+lane's to ``build/crs_lane/handoff``:
 
-=======================  ================================  ==========  ===========================
-Pins                     Edge                              Layers      Faces
-=======================  ================================  ==========  ===========================
-``rec_*``                north, over the center            M5, M7      host DMA block
-``core_clk``             north, over the center            M5, M7      clock source
-``col_*``                south, over the center            M5, M7      column encoder
-``ring_*``, ring_clk     west                              M4, M6      the chip's register ring
-``scan_in``, scan_out    north, above the lane they serve  M5, M7      test access
-scan_en, scan_mode       north, over the center            M5, M7      test access
-VDD, VSS                 straps over the whole strip       M9          bump array
-=======================  ================================  ==========  ===========================
+==========================  ==============================================================
+File                        Contents
+==========================  ==============================================================
+``LEVEL.gds``               Layout, lanes and SRAM abstracts merged
+``LEVEL.lef``               Abstract with every pin on its edge and layer, supplies on M9
+``LEVEL_SS.lib``            Timing of every port in the functional mode at SS, 0.63 V, 100 C
+``LEVEL_TT.lib``            The same at TT
+``LEVEL_FF.lib``            The same at FF
+``LEVEL.v``                 Final netlist
+``LEVEL.spef``              Extraction of the final layout, for all three corners
+``LEVEL_func.sdc``          Constraints of the functional mode
+``LEVEL_shift.sdc``         Constraints of scan shift
+``SHA256SUMS``              Checksums of the files above
+==========================  ==============================================================
 
-The strip routes signals on M1 to M7 and leaves M8 and M9 to its supply mesh (M8 1.6 um every
-8.1 um per rail, M9 1.6 um every 6.25 um per rail). The chip must feed that mesh from a bump
-array over the strip, each rail's bumps on a 50 um pitch with pads of about 16 um, so that every
-pad covers two or three M9 straps of its rail; sign-off's feed points are those straps
-(``signoff/crs_top.toml``, written by ``scripts/bumps.py``). Static IR drop is 3% of VDD per
-rail at SS, 0.5% inside the lanes and 2.5% in the top mesh. The drop that the release run
-measured in the top mesh (``runs/signoff.csv``) leaves the rest of the 2.5% for the chip's
-package and bumps above the strip. The power of the workload at SS is in the same run; the
-SRAMs in it count 4 mW (256x128), 2.5 mW (256x64) and 1.5 mW (128x64), and since their timing
-and power views are typical only, power and drop are estimates.
+Each Liberty view is written in a session of its own corner, from constraints without
+driving cells, so the fast view carries the fast corner's delays. The kit has one set
+of extraction rules, so one SPEF serves the three corners. Paths through the SRAMs rest
+on their typical-only views, so the timing of those paths is an estimate at SS and FF.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
-other. Both run at 100 MHz in scan shift. Both clocks must run while a reset is
-asserted. Each reset must be held low for at least 40 ns, and either may be
-asserted alone. A core reset clears the strip's registers, but the lanes'
-program stores keep their contents. After a ring reset, the controller must wait
-3 ``ring_clk`` cycles before it sends a request. After a core reset, requests are
-answered with status 1 until 3 ``ring_clk`` cycles after ``core_rst_n`` rises.
+The strip is 1,112.544 x 144.72 um (161,007 um², 7.69 to 1). Its pins:
+
+=======================  ===========================  ==========  ===========================
+Pins                     Edge, x in um                Layers      Faces
+=======================  ===========================  ==========  ===========================
+``rec_*``                north, 596 to 666            M5, M7      host DMA block
+``core_clk``             north, 583.3                 M5          clock source
+``core_rst_n``           north, 619.3                 M5          reset source
+``col_*``                south, 539 to 709            M5, M7      column encoder
+``ring_*``, ring_clk     west                         M4, M6      the chip's register ring
+``scan_in``, scan_out    north, above their lanes     M5, M7      test access
+scan_en, scan_mode       north, 584 to 599            M5, M7      test access
+VDD, VSS                 straps over the whole strip  M9          bump array
+=======================  ===========================  ==========  ===========================
+
+The strip routes signals on M1 to M7 and leaves M8 and M9 to its supply mesh. The
+abstract also marks where its M1, M2 and M8 supply straps meet the outline; the chip
+joins the strip on M9 only.
+
+Clocks
+------
+
+``core_clk`` enters at the north edge over the center and ``ring_clk`` at the west
+edge. ``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
+other, and both run at 100 MHz in scan shift. The insertion delay of ``core_clk`` from
+its pin to the clock pins of the strip's registers and SRAMs, lanes included, by flat
+timing of the routed strip (``make skew``):
+
+======  =============  ===========  ==========
+Corner  Earliest (ps)  Latest (ps)  Skew (ps)
+======  =============  ===========  ==========
+SS      460.2          537.5        77.3
+TT      338.9          407.3        68.4
+FF      269.7          334.4        64.7
+======  =============  ===========  ==========
+
+``ring_clk`` reaches the ring master's ring-side registers after 344 ps at SS, 267 ps at
+TT and 223 ps at FF on average (sign-off's clock arrival figures). The Liberty views carry these latencies in their arcs to and from the ports, so the
+chip's tree needs no other allowance for them.
+
+Resets
+------
+
+Both clocks must run while a reset is asserted. Each reset must be held low for at
+least 40 ns, and either may be asserted alone. A core reset clears the strip's
+registers, but the lanes' program stores keep their contents; the lanes leave reset up
+to 4 ``core_clk`` cycles after the center, and no lane returns a credit before then.
+After a ring reset, the controller must wait 3 ``ring_clk`` cycles before it sends a
+request. After a core reset, requests are answered with status 1 until 3 ``ring_clk``
+cycles after ``core_rst_n`` rises. The two resets may be asserted and released in either order.
+
+Power and drop
+--------------
+
+The workload's power at SS is 370.5 mW for the strip (50.1 mW in each lane,
+of which the SRAMs count 42.3 mW), from sign-off's power check. The SRAMs count 4 mW
+(256x128), 2.5 mW (256x64) and 1.5 mW (128x64), and since their views are typical only,
+power and drop are estimates.
+
+The chip must feed the mesh from a bump array over the strip, each rail's bumps on a 50
+um pitch with pads of about 16 um. The analyses assume the array of
+``scripts/bumps.py``: three rows at y = 22.36, 72.36 and 122.36 um, VDD bumps at x =
+18.77 + 50k um and VSS bumps at x = 43.77 + 50k um (k = 0 to 21), 66 of each, and the
+feed points are 1.6 um squares along each M9 strap under a pad
+(``signoff/crs_top.toml``). Static drop is 3% of VDD per rail at SS, 0.5% inside the
+lanes and 2.5% in the top mesh:
+
+==================================  ======  ======
+Part                                VDD     VSS
+==================================  ======  ======
+Lane, by its own sign-off           0.37%   0.37%
+Top mesh (``make ir-partitions``)   1.00%   0.92%
+Left to the bumps and package       1.63%   1.71%
+==================================  ======  ======
+
+Sign-off's own drop check of the top draws each lane's current at one point in the
+middle of its pins, and its figure does not describe the strip (``signoff/pending``,
+run ``top-26-ir``).
 
 Record and column streams
 -------------------------
@@ -71,23 +140,26 @@ ENABLE, then write MODE, RECLEN and RUN.
 Scan
 ----
 
-The strip has 33 scan chains, shifted at 100 MHz with ``scan_en`` and ``scan_mode`` high:
+The strip has 33 scan chains, shifted at 100 MHz with ``scan_en`` and ``scan_mode``
+high. The scan inputs have 40% and the outputs 45% of the 10 ns shift period outside
+the strip; sign-off's shift mode meets them, with a worst setup slack of 0.68 ns at
+SS and a worst hold slack of 7 ps at FF over all paths of the mode.
 
-==============  =============  =============  =========================================
-Bits            Clock          Flops          Chain
-==============  =============  =============  =========================================
-4k+3 to 4k      core_clk       1,740 each     the four chains of lane k (k = 0 to 6)
-28 to 31        core_clk       about 4,950    the strip's own core chains
-32              ring_clk       130            the ring side of the ring master
-==============  =============  =============  =========================================
+==============  =========  ================  =========================================
+Bits            Clock      Flops             Chain
+==============  =========  ================  =========================================
+4k+3 to 4k      core_clk   1,740 each        the four chains of lane k (k = 0 to 6)
+28 to 31        core_clk   4,952 to 4,953    the strip's own core chains
+32              ring_clk   130               the ring side of the ring master
+==============  =========  ================  =========================================
 
-The chains are stitched by location after placement, so their exact lengths follow the layout
-and are printed by ``make scan-shift``. Every chain ends on a buffer of its own at its port.
-``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset
-synchronizers through a kept multiplexer, so that in scan mode the reset pins reach the flops
-directly. Since ``SDFHx1`` has only ``QN``, a chain inverts where it holds an odd number of
-flops and inverters; ``make scan-shift`` reports each chain's length and sense (release run: the
-lanes' chains and chains 28 and 32 non-inverting, chains 29 to 31 inverting).
+The chains are stitched by location after placement, and ``make scan-shift`` shifts
+every chain of the final netlists and prints each chain's length and sense. Every chain
+ends on a buffer of its own at its port. ``scan_en`` is also the test enable of every
+clock gate, and ``scan_mode`` bypasses the reset synchronizers through a kept
+multiplexer, so that in scan mode the reset pins reach the flops directly. Since
+``SDFHx1`` has only ``QN``, a chain inverts where it holds an odd number of flops and
+inverters (release run: the lanes' chains and chains 28 and 32 non-inverting, chains 29 to 31 inverting).
 
 Slot 7 and the chunk metadata
 -----------------------------

@@ -13,16 +13,16 @@ crs_lane,synth_cells,26423
 crs_lane,timed_endpoints,29866
 crs_lane,wire_length_um,225557
 crs_top,bench_bytes_per_cycle,56
-crs_top,cell_area_um2,14065.7
+crs_top,cell_area_um2,14377
 crs_top,core_area_um2,160401
 crs_top,die_area_um2,161007
 crs_top,excepted_endpoints,352
 crs_top,exceptions,17
-crs_top,hold_slack_ns,0.010688
+crs_top,hold_slack_ns,0.00707
 crs_top,max_delays_ns,1
 crs_top,period_ns,1
-crs_top,power_mw,370.569
-crs_top,setup_slack_ns,0.092845
+crs_top,power_mw,370.506
+crs_top,setup_slack_ns,0.131806
 crs_top,synth_cells,49281
 crs_top,timed_endpoints,89883
-crs_top,wire_length_um,1.17679e+06
+crs_top,wire_length_um,1.28232e+06
