@@ -77,5 +77,29 @@ regions raised the top's sign-off setup slack from 92.8 to 131.8 ps and its wire
 1.18 to 1.28 m, and lowered its hold slack from 10.7 to 7.1 ps and its core skew at SS from 83.6
 to 77.3 ps.
 
+Hand-off views
+--------------
+
+``make handoff`` in the same clone wrote both levels' views (``build/crs_lane/handoff``,
+``build/crs_top/handoff``):
+
+::
+
+  crs_top.gds 177793224   crs_top.lef 356370   crs_top.v 14875529   crs_top.spef 143605845
+  crs_top_SS.lib 4559938  crs_top_TT.lib 4653197  crs_top_FF.lib 4600691
+  crs_top_func.sdc 5213   crs_top_shift.sdc 3873  SHA256SUMS
+  crs_lane.gds 47408472   crs_lane.lef 147941  crs_lane.v 6602343   crs_lane.spef 44232724
+  crs_lane_SS.lib 1616083 crs_lane_TT.lib 1600643 crs_lane_FF.lib 1601193
+  crs_lane_func.sdc 1941  crs_lane_shift.sdc 1418  SHA256SUMS
+
+Each Liberty view was written in a session of its own corner. The first entries of the
+``col_tvalid`` clock-to-output table read 661, 484 and 385 ps at SS, TT and FF, and the first
+entries of the hold table of ``rec_tdata[0]`` 379, 292 and 242 ps, so the fast view carries the
+fast corner's delays. The strip's abstract has its VDD and VSS pins on M9 (178 shapes each),
+with the ends of its M1, M2 and M8 straps at the outline marked as well.
+
+Release check
+-------------
+
 ``signoff run --release`` ran afterwards on each level of the same clone, with the record of this
 run (``runs/signoff.csv``): see the section below.
