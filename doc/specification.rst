@@ -208,7 +208,7 @@ latency and the routed partition's, and the trunk's wire. The longest trunk bran
 runs from the north center to lane 0's clock pin, about 494 um along the strip and
 70 um down, against 578 um in the first pass, whose strip measured 87.8 ps
 (``make skew``, run ``top-22-signoff``). The released strip measures 77.3 ps at SS,
-68.4 ps at TT and 64.7 ps at FF, its lanes' trees 49.8 ps at SS each (run
+68.4 ps at TT and 64.7 ps at FF, and the clock pins within each lane spread over 49.8 ps at SS (run
 ``release-02-signoff``).
 
 Resets
