@@ -102,4 +102,19 @@ Release check
 -------------
 
 ``signoff run --release`` ran afterwards on each level of the same clone, with the record of this
-run (``runs/signoff.csv``): see the section below.
+run (``runs/signoff.csv``), lane first:
+
+::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS crs_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  FAIL  ir           0 of 2 items passed, 810 s
+          fail drop/VDD: 6.1019 % (at most 2.5), 38.4 mV at g_lane[6].u_lane (1006.83, 72.753) [open: tool: ...]
+          fail drop/VSS: 4.7397 % (at most 2.5), 29.9 mV at g_lane[0].u_lane (105.398, 72.912) [open: tool: ...]
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL crs_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A release allows no open item, so the top's drop, open in the recorded run, fails there; every
+other check of both levels passed at the release bars, and both levels' figures lie within 2% of
+the record.

@@ -16,9 +16,10 @@ come from one run of `make signoff` on a clean checkout of that commit (run
 record `runs/release-02-signoff.rst`) and from `signoff run --release` on each
 level of the same build.
 
-The design is **not signed off**. The partition `crs_lane` gives SIGNOFF PASS.
-The top `crs_top` gives SIGNOFF OPEN: 27 checks pass and only the static IR
-drop is open, as a fault of the sign-off command's drop check, which draws each
+The design is **not signed off**. The partition `crs_lane` gives SIGNOFF PASS,
+also at the release bars. The top `crs_top` gives SIGNOFF OPEN in the recorded
+run and SIGNOFF FAIL at the release bars, which allow no open item: 28 checks
+pass and only the static IR drop is open, as a fault of the sign-off command's drop check, which draws each
 hardened lane's whole current at one point in the middle of its pins and so reads
 6.10% whatever the mesh above it. The project's own analysis with each lane's
 current drawn at the stacks that feed it (`make ir-partitions`) stands in for
