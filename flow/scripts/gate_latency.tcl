@@ -1,11 +1,32 @@
-# clock gates ahead of their registers
-# before the tree every clock pin sees the ideal clock, but on the routed tree a gate's clock pin
-# lies GATE_CLOCK_ADVANCE ps ahead of its registers' (the median over the level's gates), so its
-# enable check has that much less time than placement would see. the registers' own clock pins
-# are held at zero, since a latency on a pin reaches every clock pin behind it; cts_pre.tcl takes
-# both off again, because the tree's propagated clocks would add them
+# ideal clock latencies of placement
+# every core clock sink is held at the routed tree's mean insertion delay, and a clock gate's clock
+# pin GATE_CLOCK_ADVANCE ps ahead of it (the median over the level's gates). a pin's latency
+# reaches every clock pin behind it, so each sink gets its own; cts_pre.tcl takes them all off
+# again, because the tree's propagated clocks would add them
+set insertion $::env(CLOCK_INSERTION_DELAY)
+set core_clock [get_clocks core_clk]
+
+# port budgets
+# after the tree the ports count from a register near the mean arrival (at_mean_arrival), and the
+# registers that take the inputs lie on either side of it. the clock's own latency, which an ideal
+# clock adds to port delays, moves the ports' early edge PORT_HOLD_SKEW ahead of the sinks and
+# their late edge PORT_SETUP_SKEW behind them, so placement repairs the input hold paths that the
+# tree stage would otherwise repair
+set_clock_latency -min [expr {$insertion - $::env(PORT_HOLD_SKEW)}] $core_clock
+set_clock_latency -max [expr {$insertion + $::env(PORT_SETUP_SKEW)}] $core_clock
+
+# sinks
+set sinks [all_registers -clock core_clk -clock_pins]
+foreach cell [get_cells -quiet -filter "is_macro"] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[sta::is_clock $pin]} { lappend sinks $pin }
+  }
+}
+set_clock_latency 0 [all_registers -clock_pins]
+set_clock_latency $insertion $sinks
+
+# clock gates
 set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == CLK"]
 if {![llength $gate_pins]} { error "gate_latency: no clock gate found" }
-set_clock_latency [expr {-$::env(GATE_CLOCK_ADVANCE)}] $gate_pins
-set_clock_latency 0 [all_registers -clock_pins]
-puts "gate_latency: [llength $gate_pins] clock gate pins $::env(GATE_CLOCK_ADVANCE) ps ahead of the ideal clock"
+set_clock_latency [expr {$insertion - $::env(GATE_CLOCK_ADVANCE)}] $gate_pins
+puts "gate_latency: [llength $sinks] sinks at $insertion ps, [llength $gate_pins] clock gate pins $::env(GATE_CLOCK_ADVANCE) ps ahead"
