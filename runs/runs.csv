@@ -82,3 +82,5 @@ top-27-regions-seed3,d07b769,crs_top,3_place,224.6,n/a,n/a,n/a,n/a,n/a,n/a
 top-27-regions-seed3,d07b769,crs_top,6_final,133.5,n/a,9.1,56,0,n/a,n/a
 release-02-signoff,bee1b96,crs_lane,signoff,62.6,0.0,6.3,n/a,0,5128.8,26423
 release-02-signoff,bee1b96,crs_top,signoff,131.8,0.0,7.1,n/a,0,14377,49281
+slack-03-port-latency,2c4a0fd,crs_lane,6_final,39.4,0.0,n/a,n/a,n/a,n/a,n/a
+slack-03-port-latency,2c4a0fd,crs_top,6_final,143.7,0.0,n/a,n/a,n/a,n/a,n/a

@@ -76,6 +76,19 @@ What is open:
 | Stage slack of the top | 68.2 ps at placement, on 3 endpoints | hold buffers on the record input paths, unseen with ideal clocks | `runs/slack-02-release.rst` |
 | Long nets within 20% | 86.43% (lane), 86.24% (top) | coupling to neighbours that one value per layer cannot follow | `runs/rc-02-release.rst` |
 
+## Since release 1.0
+
+Commit `2c4a0fd` times placement against the routed tree's insertion delay and
+the ports' reference edges, and repairs the input paths' hold there, so that
+their hold buffers exist from placement on (`runs/slack-03-port-latency.rst`).
+On a fresh clone of that commit the top's stage slack reads -49.1, -30.4 and
+-21.2 ps, which meets the target, and the lane's 11.6, -1.1 and 45.4 ps, whose
+global-route miss rests on the bus's coupling; sign-off's slack check reads
++54.0 / +14.0 ps (lane) and +112.2 / +11.9 ps (top). These figures come from the
+flow's stages and sign-off's slack and electrical checks only; no whole
+sign-off run or `make signoff` has been made on that commit, and the release's
+figures above stay those of `bee1b96`.
+
 ## Use
 
 | Command | What it does |
