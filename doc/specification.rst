@@ -211,6 +211,14 @@ runs from the north center to lane 0's clock pin, about 494 um along the strip a
 68.4 ps at TT and 64.7 ps at FF, and the clock pins within each lane spread over 49.8 ps at SS (run
 ``release-02-signoff``).
 
+Before the tree is built, placement times every core clock sink at the routed tree's
+mean insertion delay at SS (214 ps in the lane, 522 ps at the top), each clock gate's
+clock pin its median advance ahead of that, and the ports at the edges where the tree's
+port budgets will lie, about 30 to 60 ps to either side. Placement then repairs the
+input paths' hold as the tree would, so that their hold buffers are in place when
+setup is repaired. The values come from the routed layouts of ``release-02-signoff``
+and must follow the layout (run ``slack-03-port-latency``).
+
 Resets
 ------
 
