@@ -18,15 +18,15 @@ level of the same build.
 
 The design is **not signed off**. The partition `crs_lane` gives SIGNOFF PASS,
 also at the release bars. The top `crs_top` gives SIGNOFF OPEN in the recorded
-run and SIGNOFF FAIL at the release bars, which allow no open item: 28 checks
-pass and only the static IR drop is open, as a fault of the sign-off command's drop check, which draws each
-hardened lane's whole current at one point in the middle of its pins and so reads
+run and SIGNOFF FAIL at the release bars, which allow no open item. Every
+other check passes there, and only the static IR drop is open, as a fault of
+the sign-off command's drop check, which draws each hardened lane's whole current at one point in the middle of its pins and so reads
 6.10% whatever the mesh above it. The project's own analysis with each lane's
 current drawn at the stacks that feed it (`make ir-partitions`) stands in for
-that check and reads 1.00% against the top's 2.5% (`runs/top-26-ir.rst`). Three
-targets of the project's own scripts are missed and stand in `signoff/pending`
-with their best figures and causes: the stage slack of both levels and the
-long-net capacitance correlation of both levels.
+that check and reads 1.00% against the top's 2.5% (`runs/top-26-ir.rst`). Two
+targets that the project's own scripts measure are missed at that commit and
+stand in `signoff/pending` with their best figures and causes: the stage slack
+of both levels and the long-net capacitance correlation of both levels.
 
 The RTL was frozen at commit `0da8fbc`. Two changes followed, each with its
 reason in its commit: the reset synchronizers' scan bypass as kept cells
