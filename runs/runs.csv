@@ -84,3 +84,5 @@ release-02-signoff,bee1b96,crs_lane,signoff,62.6,0.0,6.3,n/a,0,5128.8,26423
 release-02-signoff,bee1b96,crs_top,signoff,131.8,0.0,7.1,n/a,0,14377,49281
 slack-03-port-latency,2c4a0fd,crs_lane,6_final,39.4,0.0,n/a,n/a,n/a,n/a,n/a
 slack-03-port-latency,2c4a0fd,crs_top,6_final,143.7,0.0,n/a,n/a,n/a,n/a,n/a
+signoff-03-after-release,17a4f4f,crs_lane,signoff,54.0,0.0,14.0,n/a,0,5145.8,26423
+signoff-03-after-release,17a4f4f,crs_top,signoff,112.2,0.0,11.9,n/a,0,14544,49286

@@ -81,13 +81,16 @@ What is open:
 Commit `2c4a0fd` times placement against the routed tree's insertion delay and
 the ports' reference edges, and repairs the input paths' hold there, so that
 their hold buffers exist from placement on (`runs/slack-03-port-latency.rst`).
-On a fresh clone of that commit the top's stage slack reads -49.1, -30.4 and
--21.2 ps, which meets the target, and the lane's 11.6, -1.1 and 45.4 ps, whose
-global-route miss rests on the bus's coupling; sign-off's slack check reads
-+54.0 / +14.0 ps (lane) and +112.2 / +11.9 ps (top). These figures come from the
-flow's stages and sign-off's slack and electrical checks only; no whole
-sign-off run or `make signoff` has been made on that commit, and the release's
-figures above stay those of `bee1b96`.
+`make signoff` on a clean checkout of commit `17a4f4f`, which carries that flow
+(`runs/signoff-03-after-release.rst`), gives SIGNOFF PASS at `crs_lane` (setup
++54.0 ps, hold +14.0 ps) and SIGNOFF OPEN at `crs_top` with only the drop check
+open as before (setup +112.2 ps, hold +11.9 ps; `make ir-partitions` 1.00% and
+0.92%). The top's stage slack now meets the target (-49.1, -30.4 and -21.2 ps),
+and so do the lane's placement and tree stages (11.6 and -1.1 ps); the lane's
+global route misses by 45.4 ps on the bus capture flops, and the long nets
+within 20% read 86.70% (lane) and 85.63% (top). `signoff run --release` was not
+run on that commit, and the release's figures above stay those of `bee1b96`.
+`signoff/pending` and `runs/signoff.csv` now follow that run.
 
 ## Use
 
