@@ -36,7 +36,8 @@ without its unreachable program check (`88e987c`, from a surviving mutant).
 ## Targets and results
 
 Figures are from the release run of commit `bee1b96`
-(`runs/release-02-signoff.rst`, `runs/signoff.csv`), at SS with the extracted
+(`runs/release-02-signoff.rst`; its sign-off record is `runs/signoff.csv` as
+committed in `b682e84`), at SS with the extracted
 parasitics unless stated. Paths that touch the SRAMs, and the power and drop,
 rest on the SRAMs' typical-only views and are estimates in that respect.
 
