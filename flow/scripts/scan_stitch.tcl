@@ -59,6 +59,22 @@ proc port_net {name} {
   return $net
 }
 
+# a buffer at x y that takes net and drives a new net, NAME_net
+proc scan_buffer {master name x y net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} { $term connect $net }
+  }
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach term [$buffer getITerms] {
+    if {[$term isOutputSignal]} { $term connect $output }
+  }
+  return [list $buffer $output]
+}
+
 proc output_net {inst} {
   set block [ord::get_db_block]
   set term [$inst findITerm QN]
@@ -132,16 +148,7 @@ foreach chain_set $::env(SCAN_CHAINS) {
         lassign [$previous getLocation] x0 y0
         lassign [$inst getLocation] x1 y1
         if {abs($x1 - $x0) + abs($y1 - $y0) > $hop_limit} {
-          set buffer [odb::dbInst_create $block $hop_master scan_hop_[incr hops]]
-          $buffer setLocation $x0 $y0
-          $buffer setPlacementStatus PLACED
-          foreach term [$buffer getITerms] {
-            if {[$term isInputSignal]} { $term connect $net }
-          }
-          set net [odb::dbNet_create $block scan_hop_${hops}_net]
-          foreach term [$buffer getITerms] {
-            if {[$term isOutputSignal]} { $term connect $net }
-          }
+          lassign [scan_buffer $hop_master scan_hop_[incr hops] $x0 $y0 $net] buffer net
         }
       }
       [$inst findITerm SI] connect $net
@@ -156,19 +163,9 @@ foreach chain_set $::env(SCAN_CHAINS) {
     set pin [[lindex [$out getBPins] 0] getBBox]
     set x0 [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
     set y0 [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-    set buffer [odb::dbInst_create $block $port_master scan_out_buffer_$bit]
-    $buffer setLocation $x0 $y0
-    $buffer setPlacementStatus PLACED
-    foreach term [$buffer getITerms] {
-      if {[$term isInputSignal]} { $term connect $net }
-    }
-    set net [odb::dbNet_create $block scan_out_buffer_${bit}_net]
-    foreach term [$buffer getITerms] {
-      if {[$term isOutputSignal]} { $term connect $net }
-    }
+    lassign [scan_buffer $port_master scan_out_buffer_$bit $x0 $y0 $net] buffer net
     $buffer setDoNotTouch 1
 
-    set out [$block findBTerm scan_out\[$bit\]]
     set tie [$out getNet]
     if {$tie ne "NULL"} {
       $out disconnect
