@@ -14,8 +14,8 @@ WORK = $(BUILD)/$(LEVEL)
 SYNTH_DIR = $(WORK)/synth
 RESULTS = $(WORK)/results/asap7/$(LEVEL)/flow
 # the measurement scripts in flow/scripts read layouts and change none
-MEASURE_TCL = %/endpoint_slack.tcl %/net_caps.tcl %/flat_timing.tcl %/ir_partitions.tcl
-FLOW_FILES = $(CONFIG) $(filter-out $(MEASURE_TCL),$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
+MEASURE_TCL = %/endpoint_slack.tcl %/net_caps.tcl %/flat_timing.tcl %/ir_partitions.tcl %/clock_arrivals.tcl
+FLOW_FILES = $(CONFIG) $(PROJECT_DIR)/flow/$(LEVEL)/margins.mk $(filter-out $(MEASURE_TCL),$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
 
 -include $(TECH_DIR)/tech.mk
 
@@ -306,6 +306,26 @@ rc-split:
 	--guide $(RESULTS)/route.guide --def $(RESULTS)/6_final.def --spef $(RESULTS)/6_final.spef \
 	--rc $(TECH_LAYER_PARASITICS_FILE) $(RC_FILE) --lef $(TECH_LEF_FILES) \
 	--list $(MEASURE_DIR)/rc-split.txt | tee $(MEASURE_DIR)/rc-split.log
+
+# setup margins by stage, placement latencies and port skews of a level, from its routed layout and
+# the stage slack that make measure wrote, as the level's margins.mk; MARGINS_RUN names the run
+MARGINS_RUN ?=
+MARGINS_COMMIT ?= $(shell git -C $(PROJECT_DIR) rev-parse --short HEAD)
+MARGINS_OUT ?= $(PROJECT_DIR)/flow/$(LEVEL)/margins.mk
+ARRIVALS = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/clock_arrivals.tcl RESULTS_DIR=$(RESULTS) \
+	REPORTS_DIR=$(MEASURE_DIR) LOG_DIR=$(MEASURE_DIR)
+
+.PHONY: margins
+margins:
+	test -n "$(MARGINS_RUN)" || { echo "give MARGINS_RUN, the run that built the layout"; exit 1; }
+	mkdir -p $(MEASURE_DIR)
+	for corner in slow fast; do \
+	  $(ARRIVALS) CORNERS=$$corner ARRIVAL_FILE=$(MEASURE_DIR)/arrivals_$$corner.csv RUN_LOG_NAME_STEM=arrivals_$$corner \
+	  > /dev/null || exit 1; \
+	done
+	python3 $(PROJECT_DIR)/scripts/derive_margins.py --level $(LEVEL) --measure $(MEASURE_DIR) \
+	--slow $(MEASURE_DIR)/arrivals_slow.csv --fast $(MEASURE_DIR)/arrivals_fast.csv \
+	--run $(MARGINS_RUN) --commit $(MARGINS_COMMIT) -o $(MARGINS_OUT)
 
 # flat timing of the strip, one router session a mode and corner, and the core clock skew across it
 TOP_RESULTS = $(BUILD)/crs_top/results/asap7/crs_top/flow

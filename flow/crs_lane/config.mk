@@ -79,25 +79,11 @@ export SCAN_CHAINS = {core_clk 4 0}
 export SCAN_ROW_PITCH = 2.16
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
-# setup margins by stage, from each stage's optimism against the routed result on the worst 100
-# endpoints (run records lane-06 and top-21): each stage repairs to its margin, and its slack less
+# setup margins by stage, the clock latencies that placement times against and the port skews,
+# derived from the level's last routed layout: each stage repairs to its margin, and its slack less
 # the margin is what the stage reports
-export PLACE_SETUP_MARGIN = 170
-export CTS_SETUP_MARGIN = 130
-export SETUP_SLACK_MARGIN = 20
+include $(PROJECT_DIR)/flow/crs_lane/margins.mk
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
-# a clock gate's clock pin lies this far ahead of its registers' on the routed tree (median over
-# the 43 gates of the reshaped layout, commit 90df0fc); placement times the gates' enables with it
-export GATE_CLOCK_ADVANCE = 85
-# placement gives every core clock sink the mean insertion delay of the routed tree at SS, one value
-# for both corners, and the ports' early and late edges the distance at which the tree's port
-# budgets will lie from the latest register at FF and from the earliest at SS. the 6,960 core clock
-# registers of the release's routed layout (run release-02-signoff) arrive at 214.0 ps at SS and
-# 125.9 ps at FF on the mean, 204.2 ps at SS at the 5th percentile and 142.1 ps at FF at the 95th;
-# with the 5 % derates the skews are 142.1 x 1.05 - 125.9 x 0.95 and 214.0 x 1.05 - 204.2 x 0.95
-export CLOCK_INSERTION_DELAY = 214
-export PORT_HOLD_SKEW = 30
-export PORT_SETUP_SKEW = 31
 # placement repairs hold to the flow's margin, under a name of its own because the stock
 # placement steps drop HOLD_SLACK_MARGIN
 export PLACE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

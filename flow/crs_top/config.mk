@@ -108,25 +108,11 @@ export SCAN_BETWEEN_BLOCKS = 1
 export SCAN_HOP_BUFFER = BUFx2_ASAP7_75t_L 20
 export SCAN_SYNC_FIRST = *_sync.stage*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
-# setup margins by stage, from each stage's optimism against the routed result on the worst 100
-# endpoints (run records lane-06 and top-21): each stage repairs to its margin, and its slack less
+# setup margins by stage, the clock latencies that placement times against and the port skews,
+# derived from the level's last routed layout: each stage repairs to its margin, and its slack less
 # the margin is what the stage reports
-export PLACE_SETUP_MARGIN = 250
-export CTS_SETUP_MARGIN = 140
-export SETUP_SLACK_MARGIN = 20
+include $(PROJECT_DIR)/flow/crs_top/margins.mk
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
-# a clock gate's clock pin lies this far ahead of its registers' on the routed tree (median over
-# the 1,189 gates of the reshaped layout, commit 90df0fc); placement times the gates' enables with it
-export GATE_CLOCK_ADVANCE = 50
-# placement gives every core clock sink the mean insertion delay of the routed tree at SS, one value
-# for both corners, and the ports' early and late edges the distance at which the tree's port
-# budgets will lie from the latest register at FF and from the earliest at SS. the 19,820 core clock
-# registers of the release's routed layout (run release-02-signoff) arrive at 521.8 ps at SS and
-# 308.3 ps at FF on the mean, 514.4 ps at SS at the 5th percentile and 316.3 ps at FF at the 95th;
-# with the 5 % derates the skews are 316.3 x 1.05 - 308.3 x 0.95 and 521.8 x 1.05 - 514.4 x 0.95
-export CLOCK_INSERTION_DELAY = 522
-export PORT_HOLD_SKEW = 39
-export PORT_SETUP_SKEW = 59
 # placement repairs hold to the flow's margin, under a name of its own because the stock
 # placement steps drop HOLD_SLACK_MARGIN
 export PLACE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

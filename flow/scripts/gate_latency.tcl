@@ -1,8 +1,11 @@
 # ideal clock latencies of placement
-# every core clock sink is held at the routed tree's mean insertion delay, and a clock gate's clock
-# pin GATE_CLOCK_ADVANCE ps ahead of it (the median over the level's gates). a pin's latency
-# reaches every clock pin behind it, so each sink gets its own; cts_pre.tcl takes them all off
-# again, because the tree's propagated clocks would add them
+# every core clock sink is held at the routed tree's mean insertion delay at SS, a clock gate's
+# clock pin GATE_CLOCK_ADVANCE ahead of it (the median over the level's gates), and a hardened
+# block's clock pin at the routed tree's mean arrival there. a pin's latency reaches every clock
+# pin behind it, so each sink gets its own; cts_pre.tcl takes them all off again, because the
+# tree's propagated clocks would add them. the values are derived from the level's last routed
+# layout (margins.mk). a sink's -min and -max latencies would be its early and late edges in every
+# corner, not its FF and SS values, so each sink has one
 set insertion $::env(CLOCK_INSERTION_DELAY)
 set core_clock [get_clocks core_clk]
 
@@ -15,18 +18,30 @@ set core_clock [get_clocks core_clk]
 set_clock_latency -min [expr {$insertion - $::env(PORT_HOLD_SKEW)}] $core_clock
 set_clock_latency -max [expr {$insertion + $::env(PORT_SETUP_SKEW)}] $core_clock
 
-# sinks
+# registers and memories
+set_clock_latency 0 [all_registers -clock_pins]
 set sinks [all_registers -clock core_clk -clock_pins]
-foreach cell [get_cells -quiet -filter "is_macro"] {
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-    if {[sta::is_clock $pin]} { lappend sinks $pin }
+set_clock_latency $insertion $sinks
+
+# hardened blocks
+# the top's tree reaches a block's clock pin ahead of the registers by the block's own insertion
+# delay, which the block's timing view holds
+set blocks 0
+if {[info exists ::env(BLOCK_CLOCK_LATENCY)]} {
+  foreach {master latency} $::env(BLOCK_CLOCK_LATENCY) {
+    foreach cell [get_cells -quiet -filter "ref_name == $master"] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {![sta::is_clock $pin]} continue
+        set_clock_latency $latency $pin
+        incr blocks
+      }
+    }
   }
 }
-set_clock_latency 0 [all_registers -clock_pins]
-set_clock_latency $insertion $sinks
 
 # clock gates
 set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == CLK"]
 if {![llength $gate_pins]} { error "gate_latency: no clock gate found" }
 set_clock_latency [expr {$insertion - $::env(GATE_CLOCK_ADVANCE)}] $gate_pins
-puts "gate_latency: [llength $sinks] sinks at $insertion ps, [llength $gate_pins] clock gate pins $::env(GATE_CLOCK_ADVANCE) ps ahead"
+puts "gate_latency: [llength $sinks] sinks at $insertion ps, $blocks block clock pins,\
+  [llength $gate_pins] clock gate pins $::env(GATE_CLOCK_ADVANCE) ps ahead"
