@@ -117,13 +117,19 @@ VIEW_SOURCE_6_final = $(RESULTS)/6_final.gds
 VIEW_SOURCE_3_place = $(RESULTS)/3_place.odb
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl ABSTRACT_SOURCE=$(VIEW_STAGE)
 
+# the lane's supply pins in its abstract are the landing areas of the strip's stacks, where the top
+# feeds it, so that the top's drop analysis draws the lane's current there
+ABSTRACT_PINS_crs_lane = python3 $(PROJECT_DIR)/scripts/lane_feeds.py --cut-lef $(RESULTS)/crs_lane.lef
+ABSTRACT_INPUTS_crs_lane = $(PROJECT_DIR)/scripts/lane_feeds.py $(PROJECT_DIR)/flow/crs_top/config.mk $(CONFIG)
+
 views: $(RESULTS)/$(LEVEL).lef
 
-$(RESULTS)/$(LEVEL).lef: $(VIEW_SOURCE_$(VIEW_STAGE)) $(PROJECT_DIR)/flow/scripts/write_views.tcl
+$(RESULTS)/$(LEVEL).lef: $(VIEW_SOURCE_$(VIEW_STAGE)) $(PROJECT_DIR)/flow/scripts/write_views.tcl $(ABSTRACT_INPUTS_$(LEVEL))
 	echo $(VIEW_STAGE) > $(RESULTS)/views.stage
 	$(VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 	$(VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
 	$(VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(ABSTRACT_PINS_$(LEVEL))
 
 # the lane's views for the top, made or brought up to date by the lane's own targets
 ifneq ($(LEVEL),crs_lane)
@@ -367,6 +373,18 @@ ir-partitions:
 ir-partitions-bad:
 	! $(MAKE) --no-print-directory ir-partitions IR_CONFIG=$(PROJECT_DIR)/tests/cases/crs_top_one_feed.toml \
 	IR_DIR=$(BUILD)/crs_top/measure/ir_partitions_bad
+
+# the lane's feed points in its sign-off configuration, against the strip's mesh and the lane's
+# straps in the flow's configurations; the bad input has one point moved, which must fail
+.PHONY: feeds-check feeds-check-bad
+feeds-check:
+	python3 $(PROJECT_DIR)/scripts/lane_feeds.py --check $(PROJECT_DIR)/signoff/crs_lane.toml
+
+feeds-check-bad:
+	mkdir -p $(WORK)
+	! python3 $(PROJECT_DIR)/scripts/lane_feeds.py --check $(PROJECT_DIR)/tests/cases/crs_lane_moved_feed.toml \
+	2>&1 | tee $(WORK)/feeds_bad.log
+	grep -q "differ from those of the flow" $(WORK)/feeds_bad.log
 
 # scan shift through every chain of a level's final netlist, and the four-state run after reset
 FINAL_NETLISTS_crs_lane = --netlist $(RESULTS)/6_final.v

@@ -41,6 +41,8 @@ step bench-extra-inputs scripts/run_bench.sh
 step lane-placement make place LEVEL=crs_lane
 step lane-floorplan-check make floorplan-check LEVEL=crs_lane
 step outline-check make floorplan-check-outline
+step feeds-check make feeds-check
+step feeds-check-bad-input make feeds-check-bad
 step floorplan-check-bad-input make floorplan-check-bad
 step flow-checks-bad-input make flow-checks-bad LEVEL=crs_lane
 step supply-check-bad-input make flow-checks-bad-supply LEVEL=crs_lane

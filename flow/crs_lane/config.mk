@@ -68,7 +68,10 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
 export PDN_PIN_LAYER = M5
 # the memories' M4 supply pins are the M4 straps: pdngen finds no via from the 18 nm M2 rails to
 # M4 straps over the rows (PDN-0110), and rails beside them lose their M5 stacks (PDN-0179)
-export PDN_STRAPS = {M5 0.12 0.072 5.4 0.3}
+# the strip feeds each M5 strap only where its M8 straps cross it, every 8.1 um; straps of 0.408 um
+# (a width that the kit allows on M5) hold the lane's drop to 0.5% from there, where 0.12 and
+# 0.216 um read 0.77% and 0.65% at the program store and the clock buffers (run record lane-10)
+export PDN_STRAPS = {M5 0.408 0.072 5.4 0.3}
 export PDN_CONNECTS = {M1 M2} {M2 M5}
 export PDN_MACRO_CONNECTS = {fakeram* {M4 M5}}
 

@@ -59,6 +59,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export LANE_CHANNEL = 11.904
 export CENTER_WIDTH = 170.112
 export LANE_GRID = 0.192
+# the lanes' south edge, on LANE_GRID in the middle of the core. the mesh's M8 straps cross the
+# lanes' M5 pins on rows fixed from it, where the lane's own drop check feeds the lane
+# (scripts/lane_feeds.py)
+export LANE_ROW_Y = 1.344
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1

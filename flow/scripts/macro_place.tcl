@@ -97,7 +97,10 @@ if {[llength $lanes]} {
   set start [expr {floor(($left + $right - $row_width) / 2 / $grid + 1e-6) * $grid}]
   set east_start [expr {$start + $west * $step - $::env(LANE_CHANNEL) + $center}]
   if {$start < $left} { error "macros: $count lanes and the center need $row_width um" }
-  set y [expr {round((($bottom + $top) / 2 - $lane_height / 2) / $grid) * $grid}]
+  set y $::env(LANE_ROW_Y)
+  if {$y < $bottom || $y + $lane_height > $top || abs($y / $grid - round($y / $grid)) > 1e-6} {
+    error "macros: LANE_ROW_Y $y puts the lanes off LANE_GRID or outside the core"
+  }
   foreach inst $lanes {
     if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> k]} { error "macros: no lane index in [$inst getName]" }
     if {$k < $west} {
