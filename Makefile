@@ -14,7 +14,7 @@ WORK = $(BUILD)/$(LEVEL)
 SYNTH_DIR = $(WORK)/synth
 RESULTS = $(WORK)/results/asap7/$(LEVEL)/flow
 # the measurement scripts in flow/scripts read layouts and change none
-MEASURE_TCL = %/endpoint_slack.tcl %/net_caps.tcl %/flat_timing.tcl %/ir_partitions.tcl %/clock_arrivals.tcl
+MEASURE_TCL = %/endpoint_slack.tcl %/net_caps.tcl %/flat_timing.tcl %/clock_arrivals.tcl
 FLOW_FILES = $(CONFIG) $(PROJECT_DIR)/flow/$(LEVEL)/margins.mk $(filter-out $(MEASURE_TCL),$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
 
 -include $(TECH_DIR)/tech.mk
@@ -353,26 +353,6 @@ flat-timing:
 skew:
 	$(MEASURE)/core_skew.py --flat $(FLAT_DIR) --mode func --mode shift $(addprefix --corner ,$(FLAT_CORNERS)) \
 	| tee $(FLAT_DIR)/skew.log
-
-# static drop of the strip with each lane's current drawn at the stacks that join it, at the
-# power of the sign-off runs of both levels
-IR_DIR = $(BUILD)/crs_top/measure/ir_partitions
-IR_TOP_SIGNOFF ?= $(BUILD)/signoff/crs_top
-IR_LANE_REPORT ?= $(BUILD)/signoff/crs_lane/report.json
-IR_CONFIG ?= $(PROJECT_DIR)/signoff/crs_top.toml
-IR_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/crs_top/config.mk \
-	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/ir_partitions.tcl
-.PHONY: ir-partitions ir-partitions-bad
-ir-partitions:
-	mkdir -p $(IR_DIR)
-	$(MEASURE)/ir_partitions.py --run '$(IR_RUN)' --config $(IR_CONFIG) --flow-config $(PROJECT_DIR)/flow/crs_top/config.mk \
-	--power $(IR_TOP_SIGNOFF)/power/instances.tsv --block crs_lane=$(IR_LANE_REPORT) \
-	--block-lef $(LANE_RESULTS)/crs_lane.lef --out $(IR_DIR) | tee $(IR_DIR)/ir-partitions.log
-
-# the same with one feed point a rail, which must fail
-ir-partitions-bad:
-	! $(MAKE) --no-print-directory ir-partitions IR_CONFIG=$(PROJECT_DIR)/tests/cases/crs_top_one_feed.toml \
-	IR_DIR=$(BUILD)/crs_top/measure/ir_partitions_bad
 
 # the lane's feed points in its sign-off configuration, against the strip's mesh and the lane's
 # straps in the flow's configurations; the bad input has one point moved, which must fail

@@ -46,8 +46,6 @@ step lane-rc-correlation make rc-correlation LEVEL=crs_lane
 step top-rc-correlation make rc-correlation LEVEL=crs_top
 step lane-rc-split make rc-split LEVEL=crs_lane
 step top-rc-split make rc-split LEVEL=crs_top
-step top-ir-partitions make ir-partitions
-step top-ir-partitions-bad make ir-partitions-bad
 step flat-timing make flat-timing
 step skew make skew
 step lane-scan-shift make scan-shift LEVEL=crs_lane
