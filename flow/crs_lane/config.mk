@@ -102,6 +102,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export CTS_DETACH_MASTERS = fakeram*
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# global route
+# with the wide supply straps the routed nets detour on M5, and seven pins ended over the slew
+# limit that repair had met on the estimate (run record lane-10-feeds). repair at global route
+# keeps 30 % of slew and 20 % of capacitance in hand; the same margins from placement on buffered
+# so many nets that detailed routing ended with 252 shorts
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export GRT_SLEW_MARGIN = 30
+export GRT_CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
