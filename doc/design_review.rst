@@ -113,9 +113,9 @@ First review
      - medium
      - 0.5% to the partition and 2.5% to the top, judged at SS, with each rail's
        bumps at a 50 um pitch.
-     - Sign-off's ``ir`` check of the lane (``release-02-signoff``); at the
-       top, ``make ir-partitions``, since sign-off's check draws each lane's
-       current at one point (``top-26-ir``)
+     - Sign-off's ``ir`` check at both levels (``release-03-signoff``); until
+       the lane's abstract gave its pins at the stacks (``lane-10-feeds``), an
+       own analysis stood in at the top (``top-26-ir``)
    * - DR-13
      - An 8 KB record arrives in 128 cycles but leaves on one bus in 256, and the
        next record waits behind it, so the input rate falls to about 33 bytes per
@@ -214,8 +214,9 @@ same way.
        M6 pad of 0.534 um). Each stack's cut pitch keeps the V6 spacing, and
        the IR estimate counts the smaller via arrays.
      - One crossing checked against the DRC rules before a full run, then
-       sign-off's ``drc`` check and ``make ir-partitions`` of the top (run
-       records ``top-24-grid``, ``top-26-ir`` and ``release-02-signoff``)
+       sign-off's ``drc`` and ``ir`` checks of the top (run records
+       ``top-24-grid``, ``top-26-ir``, ``lane-10-feeds`` and
+       ``release-03-signoff``)
    * - DR-15
      - The revision counted seven channels and no height beyond the lanes:
        ``7 x 124.416 + 7 x 11.904 + 170.112 + 12 = 1,136.4`` um by 144.72 um is
@@ -226,3 +227,56 @@ same way.
        to 1, derived in :doc:`specification` from the gridded lane.
      - ``make floorplan-check-outline`` in CI (both outlines and the aspect),
        seen to fail on ``tests/cases/crs_*_bad_outline.def``
+
+Review of release 1.0
+---------------------
+
+Release 1.0 and the flow after it were reviewed in the same way, against the requirements'
+targets and hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-16
+     - The lane's abstract gave each supply net 23 M5 pins over the lane's
+       whole height, but the strip feeds each only through its M8-to-M5
+       stacks. The lane's drop check fed the pins along their length, so the
+       M5 between stacks lay in neither analysis, and the top's check drew
+       3.4 mA along 4 um of 0.12 um M5 on every pin and read about 6%.
+     - medium
+     - One definition (``scripts/lane_feeds.py``) gives the lane's sign-off
+       feed points at the stacks' V5 cuts and cuts the abstract's supply pins
+       to the landing areas. Fed there, the lane needs 0.408 um M5 straps to
+       hold 0.5%. The top's check then reads each lane's current through its
+       stacks, and its stand-in is removed.
+     - Runs ``lane-10-feeds`` and ``release-03-signoff`` (sign-off's ``ir``
+       at both levels); ``make feeds-check``, seen to fail on
+       ``tests/cases/crs_lane_moved_feed.toml``
+   * - DR-17
+     - The setup margins by stage and the placement latencies were typed in
+       from first-pass and single routed runs; the lane's global route was
+       45.4 ps optimistic on ``u_record_buffer.capture_data[131]``, and one
+       latency served both corners.
+     - medium
+     - ``make margins`` derives each level's margins, latencies and port skews
+       from its routed layout into a generated ``margins.mk``. Two
+       derivations did not converge, because the worst endpoints are paths
+       that later stages rebuffer; the stage-slack target stays open.
+     - Run ``margins-01-derived`` (two iterations, before-and-after tables
+       and the cost of larger margins); ``make measure`` in ``make signoff``
+   * - DR-18
+     - Global-route capacitance was within 20% of extraction on about 86% of
+       the nets over 20 um at both levels, against 95%.
+     - medium
+     - None within this release: coupling to neighbours, which one value per
+       layer cannot follow, is the largest cause, and three coupling-aimed
+       attempts reached 89.47% at best. The item stays open with its figures.
+     - Runs ``rc-01-misses-by-cause``, ``rc-02-release`` and
+       ``release-03-signoff`` (``make rc-correlation``, ``make rc-split``)
+

@@ -363,53 +363,66 @@ that gives up its current evenly over the bump's 50 x 50 um. A bump's pad contac
 of its rail that it covers over the pad's 16 um, so the feed is taken as a 1.6 x 16 um patch on
 each of two or three straps, about a disc of 4 um radius, in a cell of equal area (radius 28.2
 um): ``I R / 2 pi x (ln(28.2 / 4) - 1/2) = 3.7`` mV, or 0.59%. A feed of one 1.6 um square a
-strap (radius 0.8 um) would see 7.8 mV by the same estimate. In the routed strip the drop
-analysis below reads 9.1 mV (1.44%) with one square a strap and 6.3 mV (1.00%) with the squares
-along the pad (run ``top-26-ir``). The first pass's grid (M8 0.8 um every 10.8 um, M9 1.6 um every 25 um) is a sheet of 5.81
+strap (radius 0.8 um) would see 7.8 mV by the same estimate. In the routed strip the project's
+own analysis of run ``top-26-ir`` read 9.1 mV (1.44%) with one square a strap and 6.3 mV (1.00%)
+with the squares along the pad. The first pass's grid (M8 0.8 um every 10.8 um, M9 1.6 um every 25 um) is a sheet of 5.81
 ohm/sq and gives 25 mV (4.0%) with one square a strap.
 
-======================================  =========  ======
-Part of the path                        Drop (mV)  Share
-======================================  =========  ======
-M9 and M8 mesh from the pads            3.7        0.59%
-Stacks from M8 to the lane's M5 pins    0.8        0.13%
-Lane's M5 pins between stacks           0.8        0.12%
-Total                                   5.3        0.84%
-Allowed to the top                      15.75      2.5%
-======================================  =========  ======
+The strip's drop per rail is the lane's share plus the top's share, each from its own analysis,
+which meet at the stacks' landing areas on the lanes' M5 straps:
 
-The ends of the strip lie up to 45 um beyond the last bump of a rail, so the drop is largest
-there. ``make ir-partitions`` analyses the routed strip with each lane's current drawn evenly at
-the 414 stacks that land on its pins of each net, the lane's own run's power, and the top's cells
-at the top's sign-off power, fed at the sign-off feed points, with M8 and M9 at 0.4 ohm per
-square. It gives the figures in the runs table; the worst points are the lanes' stacks at the
-east end (VDD) and the west end (VSS). The lane's M5 pins between the stacks, about 0.8 mV by
-the estimate above, fall between this analysis and the lane's own, which feeds its pins along
-their whole length.
+=====================================================  =================  =================
+Part of the path                                       Analysis           Budget
+=====================================================  =================  =================
+Package, bumps and their pads                          neither            outside the strip
+M9 and M8 mesh, stacks from M8 to the lanes' M5 pins   top's drop check   2.5%
+Lane's M5 straps from the stacks, its rails and cells  lane's drop check  0.5%
+=====================================================  =================  =================
 
-Sign-off's drop check takes a hardened block as one load on each supply pin. It draws the lane's
-whole current at one node a pin in the middle of its pin shapes, so that about 3.6 mA runs along
-each 0.12 um M5 pin of the lane, through about 4 um of it from the nearest stacks, to that row,
-and reads about 6% whatever the top's mesh. Since the lane's cells draw their current over its
-whole area through its own grid, that figure does not describe the strip. The item stands in
-``signoff/pending`` as a fault of the check, and ``make ir-partitions`` stands in for it.
+The lane's own check feeds the lane only at the V5 cuts of the stacks that the strip drops onto
+its M5 straps, seven points a stack, and the lane's abstract gives each supply net pin shapes
+only at those landing areas, 0.56 um tall over each crossing. Both come from one definition,
+``scripts/lane_feeds.py``, which reads the top's M8 straps (``PDN_STRAPS``), the lanes' south edge
+in the strip (``LANE_ROW_Y``), the stacks' cut pitch and rows (``PDN_MACRO_CONNECTS``) and the
+lane's M5 straps. It writes the feed points of ``signoff/crs_lane.toml`` and cuts the abstract's
+pins when the views are written; ``make feeds-check`` holds the configuration to it. The west
+copies are mirrored in x alone, so they take their stacks on the same rows. Each lane takes 414
+stacks on VDD and 391 on VSS, since the lowest VSS strap of the mesh lies below the lanes.
+
+Fed only there, the lane's 0.12 um M5 straps read 0.59% on VDD and 0.77% on VSS, at the program
+store, whose current enters the straps over about 2.5 um of its 0.096 um M4 pins and then runs
+up to 4 um along the straps to the nearest stack (run ``lane-10-feeds``). The lane's straps are
+therefore 0.408 um wide, a width that the kit allows on M5, at the same 5.4 um pitch, so that the
+number of stacks and their share of the top's M6 tracks stay as they are. The stacks onto them
+hold 7 x 5 cuts on each of V5, V6 and V7. Straps of 0.216 um were not enough (0.65%), and twice
+the straps at 0.12 um (0.41%) would double the stacks.
+
+Sign-off's drop check of the top takes a hardened block as one load on its pin shapes. With the
+abstract's pins at the landing areas, its current file shows each lane's whole current (79.7 mA
+on VDD) entering the mesh through that lane's stacks, as in the strip, and the check reads 0.55%
+on VDD and 0.73% on VSS on the layouts of run ``signoff-03-after-release`` (run ``lane-10-feeds``).
+With pins along the whole strap it had drawn the lane's current at one row in the middle of them,
+through about 4 um of 0.12 um M5 a pin, and read about 6% whatever the mesh (run ``top-26-ir``).
+The project's own analysis that stood in for it then (``make ir-partitions``) is removed.
 
 A stacked via from an M8 strap down to an M5 strap has an M6 pad as tall as its cut array, and
 M6 may be no taller than 0.64 um (M6.W.2). The M8 straps stay 1.6 um wide for their resistance,
 and every stack from M5 to M8 is capped at seven rows of cuts at 0.08 um: the array is then
-0.512 um and its M6 pad 0.534 um. Each stack has seven cuts on each of V5, V6 and V7, about
-4 ohm in all. A lane takes about 400 stacks per net from the M8 straps that cross it, about
-0.2 mA a stack. Between stacks 8.1 um apart a 0.12 um M5 pin drops 0.8 mV. The M8 to M9
-crossings hold 14 x 14 cuts.
+0.512 um and its M6 pad 0.534 um. A stack onto a lane's 0.408 um strap has 7 x 5 cuts on each of
+V5, V6 and V7, and one onto the top's own 0.12 um straps seven. A lane takes about 400 stacks
+per net from the M8 straps that cross it, about 0.2 mA a stack. The M8 to M9 crossings hold
+14 x 14 cuts. One crossing of each kind was run through the flow's DRC deck in a 14 um clip
+before the whole run, on an east lane and on a mirrored west lane, with only rules of a stock block's classes in the inner 10 um (run
+``lane-10-feeds``).
 
-====  =========  ==============  =======  ============
-Cut   Size (nm)  Spacing (deck)  Pitch    Spacing left
-====  =========  ==============  =======  ============
-V5    24 x 32    33 nm           0.08 um  48 nm
-V6    32 x 32    45 nm           0.08 um  48 nm
-V7    32 x 32    45 nm           0.08 um  48 nm
-V8    40 x 40    57 nm           0.114 um 74 nm
-====  =========  ==============  =======  ============
+====  =========  ==============  ========  ============
+Cut   Size (nm)  Spacing (deck)  Pitch     Spacing left
+====  =========  ==============  ========  ============
+V5    24 x 32    33 nm           0.08 um   48 nm
+V6    32 x 32    45 nm           0.08 um   48 nm
+V7    32 x 32    45 nm           0.08 um   48 nm
+V8    40 x 40    57 nm           0.114 um  74 nm
+====  =========  ==============  ========  ============
 
 Over a partition, ``2 x 0.534 / 8.1 = 13%`` of the M6 tracks run into a stack at each pin of its
 net, against 14% for the first pass's grid. Narrower M8 straps of 0.544 um, which need no cap on
