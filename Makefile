@@ -105,9 +105,14 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # final database, extraction, netlist and GDS
 final: $(RESULTS)/6_final.gds
 
+# a hardened block's via cells take its name, so that the parent's GDS merge keeps them apart
+# from the parent's own vias of the same name (run record release-03-signoff)
+GDS_POST_crs_lane = python3 $(PROJECT_DIR)/scripts/gds_prefix_vias.py --prefix crs_lane_ $(RESULTS)/6_final.gds
+
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(GDS_POST_$(LEVEL))
 
 # abstract and timing views, one corner a session
 # the routed layout with its extraction by default; VIEW_STAGE=3_place gives early views of the
