@@ -4,8 +4,8 @@ Integration notes
 These notes are for the chip team that places two strips, one per PCIe Gen5 x16
 host port, between the host DMA block and the column encoder. The ports and
 their rules are in :doc:`interface`, and the strip's plan in
-:doc:`specification`. Figures are from the release run (``release-02-signoff``,
-commit ``bee1b96``) unless a row names another run.
+:doc:`specification`. Figures are from the release run (``release-03-signoff``,
+commit ``935b547``) unless a row names another run.
 
 Views
 -----
@@ -55,6 +55,12 @@ The strip routes signals on M1 to M7 and leaves M8 and M9 to its supply mesh. Th
 abstract also marks where its M1, M2 and M8 supply straps meet the outline; the chip
 joins the strip on M9 only.
 
+The lane's own abstract (``build/crs_lane/handoff/crs_lane.lef``) gives its VDD and VSS
+pins only where the strip's M8 straps drop onto its 0.408 um M5 straps: 414 landing areas
+on VDD and 391 on VSS, 0.56 um tall, on rows fixed by the lanes' south edge at y = 1.344
+um in the strip. The lane is signed off fed at those places alone, so a parent that places
+it elsewhere must land its stacks on the same rows or analyse the lane again.
+
 Clocks
 ------
 
@@ -101,19 +107,17 @@ um pitch with pads of about 16 um. The analyses assume the array of
 18.77 + 50k um and VSS bumps at x = 43.77 + 50k um (k = 0 to 21), 66 of each, and the
 feed points are 1.6 um squares along each M9 strap under a pad
 (``signoff/crs_top.toml``). Static drop is 3% of VDD per rail at SS, 0.5% inside the
-lanes and 2.5% in the top mesh:
+lanes and 2.5% in the top mesh, and the two analyses meet at the stacks' landing areas on
+the lanes' straps:
 
-==================================  ======  ======
-Part                                VDD     VSS
-==================================  ======  ======
-Lane, by its own sign-off           0.37%   0.37%
-Top mesh (``make ir-partitions``)   1.00%   0.92%
-Left to the bumps and package       1.63%   1.71%
-==================================  ======  ======
+==================================  ======
+Part                                Worst
+==================================  ======
+Lane, by its own sign-off           0.45%
+Top mesh, by its own sign-off       0.73%
+==================================  ======
 
-Sign-off's own drop check of the top draws each lane's current at one point in the
-middle of its pins, and its figure does not describe the strip (``signoff/pending``,
-run ``top-26-ir``).
+The package, the bumps and their pads lie in neither analysis and must fit in what is left.
 
 Record and column streams
 -------------------------

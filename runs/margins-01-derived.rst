@@ -111,12 +111,51 @@ add about 10,800 hold buffers at placement: the one latency a pin is the SS valu
 lanes' outputs launch 268 ps ahead of the registers, against 150 ps at FF, so placement repairs
 hold on the lanes' outputs that the tree would not need; the area grows by 0.3%.
 
+The lanes' clock pins at the top
+--------------------------------
+
+Since one value a pin cannot be right at both corners, the top was built three ways from the same
+lane, margins of derived 1, at 4 threads, to see which value serves the stages best:
+
+=================================  ===================  ===================  ===================
+Lanes' clock pins at placement     334 ps (SS arrival)  452 ps (FF offset)   602 ps (registers)
+=================================  ===================  ===================  ===================
+Stage slack, place / tree / GRT    -43.0 / 72.1 / -0.5  142.1 / 58.3 / 5.8   15.2 / 66.1 / 16.5
+Routed slack, worst 100 endpoints  97.1 to 144.4        111.0 to 163.0       97.8 to 144.9
+Hold buffers at placement          16,914               10,114               7,295
+=================================  ===================  ===================  ===================
+
+452 ps puts the lanes' pins where they stand against the registers at FF (150 ps ahead), which
+makes the paths into the lanes 118 ps optimistic at SS, and placement's figure shows it; 602 ps is
+the earlier behaviour. Each misses at the tree stage on the same east-slice flops. The SS arrival
+stays, as the one that times setup at placement where it will be.
+
+The lane's repair margins at global route
+-----------------------------------------
+
+The wide straps also left seven routed slew misses in the lane (run ``lane-10-feeds``), which
+the repair at global route now clears with 30% of slew and 20% of capacitance in hand. With that,
+derived 1 gives at 8 threads:
+
+=====================================  ======================  ======================
+Result (flow's own figures)            crs_lane                crs_top
+=====================================  ======================  ======================
+Stage slack, place / tree / GRT (ps)   -39.7 / -1.4 / -10.6    -26.6 / 23.2 / 13.3
+Routed slack, worst 100 endpoints      70.5 to 112.9 ps        72.5 to 131.8 ps
+Sign-off setup / hold (``--only``)     +71.0 / +13.0 ps        +62.2 / +12.5 ps
+Hold buffers, place / tree / GRT       1,146 / 3,799 / 655     see the release run
+SLVT share                             3.96%                   2.35%
+=====================================  ======================  ======================
+
+The lane meets the target at every stage. The top misses at the tree stage on one endpoint,
+``g_lane[4].u_lane/ring_in_valid`` (140.3 ps at the stage, 117.1 ps routed, 23.2 ps optimistic),
+the ring's turn from lane 0 to lane 4, which global route buffers again.
+
 Outcome
 -------
 
-The derivation is in place and the configurations read it. Two derivations did not converge, and
-the stage-slack target stays open at both levels in ``signoff/pending``: derived 1, which the
-release carries, misses at the lane's placement and tree stages and at the top's tree stage. What
-would close it is a stage estimate that sees the later buffering of high-fanout nets and the
-crowded edge at the first east slice, not a margin. Not run here: sign-off of these builds; the
-release run signs off derived 1.
+The derivation is in place and the configurations read it. Two derivations did not converge, so
+the release carries derived 1. With it the lane meets the stage-slack target and the top misses it
+by 3.2 ps at the tree stage on one endpoint, which stands in ``signoff/pending`` with the
+attempts. What would close it is a stage estimate that sees the later buffering of long and
+high-fanout nets, not a margin. The release run (``release-03-signoff``) signs off these layouts.
