@@ -212,12 +212,40 @@ runs from the north center to lane 0's clock pin, about 494 um along the strip a
 ``release-02-signoff``).
 
 Before the tree is built, placement times every core clock sink at the routed tree's
-mean insertion delay at SS (214 ps in the lane, 522 ps at the top), each clock gate's
-clock pin its median advance ahead of that, and the ports at the edges where the tree's
-port budgets will lie, about 30 to 60 ps to either side. Placement then repairs the
-input paths' hold as the tree would, so that their hold buffers are in place when
-setup is repaired. The values come from the routed layouts of ``release-02-signoff``
-and must follow the layout (run ``slack-03-port-latency``).
+mean insertion delay, each clock gate's clock pin its median advance ahead of that,
+each partition's clock pin at the top at its mean arrival there, and the ports at the
+edges where the tree's port budgets will lie, about 25 to 70 ps to either side. An
+ideal clock has one latency for every corner loaded, so placement repairs setup with
+the SS values and sets the FF values while it repairs hold. The values are derived
+by ``make margins`` from the routed layouts of ``signoff-03-after-release``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Partition, SS
+     - Partition, FF
+     - Top, SS
+     - Top, FF
+   * - Registers' mean insertion delay
+     - 233 ps
+     - 136 ps
+     - 602 ps
+     - 350 ps
+   * - Clock gate advance
+     - 87 ps
+     - 49 ps
+     - 51 ps
+     - 33 ps
+   * - Partition clock pins at the top
+     -
+     -
+     - 334 ps
+     - 200 ps
+
+With the SS values in both corners, a partition's outputs launched 118 ps early
+against the top's registers at FF, and the top's placement took 16,927 hold buffers
+instead of 11,617, some on its worst setup paths (run ``top-28-hold-latency``).
 
 Resets
 ------

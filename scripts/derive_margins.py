@@ -112,15 +112,17 @@ def main():
     register_slow = statistics.mean(slow["register"])
     register_fast = statistics.mean(fast["register"])
     # an ideal clock's latency is one value for every corner of the session (its -min and -max are
-    # its early and late edges, not corners), so the sinks take SS, where placement repairs setup;
-    # the ports' early edge below takes FF, where it repairs hold
+    # its early and late edges, not corners), so placement sets the SS values for setup and the FF
+    # values (_FAST) for its hold repair
     lines.append(f"export CLOCK_INSERTION_DELAY = {register_slow:.0f}")
+    lines.append(f"export CLOCK_INSERTION_DELAY_FAST = {register_fast:.0f}")
     notes.append(f"{len(slow['register'])} registers: mean arrival {register_slow:.1f} ps at SS, "
                  f"{register_fast:.1f} ps at FF")
     if "gate" in slow:
         advance = statistics.median(register_slow - value for value in slow["gate"])
         advance_fast = statistics.median(register_fast - value for value in fast["gate"])
         lines.append(f"export GATE_CLOCK_ADVANCE = {advance:.0f}")
+        lines.append(f"export GATE_CLOCK_ADVANCE_FAST = {advance_fast:.0f}")
         notes.append(f"{len(slow['gate'])} clock gates: median advance {advance:.1f} ps at SS, {advance_fast:.1f} ps at FF")
     blocks = sorted(kind for kind in slow if kind not in ("register", "gate"))
     for block in blocks:
@@ -131,6 +133,8 @@ def main():
     if blocks:
         pairs = " ".join(f"{block} {statistics.mean(slow[block]):.0f}" for block in blocks)
         lines.append(f"export BLOCK_CLOCK_LATENCY = {pairs}")
+        pairs = " ".join(f"{block} {statistics.mean(fast[block]):.0f}" for block in blocks)
+        lines.append(f"export BLOCK_CLOCK_LATENCY_FAST = {pairs}")
 
     # port skews
     # the tree's port budgets count from a register at the mean arrival; with the derates, the latest

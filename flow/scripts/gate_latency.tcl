@@ -5,8 +5,13 @@
 # pin behind it, so each sink gets its own; cts_pre.tcl takes them all off again, because the
 # tree's propagated clocks would add them. the values are derived from the level's last routed
 # layout (margins.mk). a sink's -min and -max latencies would be its early and late edges in every
-# corner, not its FF and SS values, so each sink has one
-set insertion $::env(CLOCK_INSERTION_DELAY)
+# corner, not its FF and SS values, so each sink has one, and placement's hold repair sets the FF
+# values (the _FAST variables) for its own step with ::latency_corner fast
+set suffix ""
+if {[info exists ::latency_corner] && $::latency_corner eq "fast"} {
+  set suffix _FAST
+}
+set insertion $::env(CLOCK_INSERTION_DELAY$suffix)
 set core_clock [get_clocks core_clk]
 
 # port budgets
@@ -27,8 +32,8 @@ set_clock_latency $insertion $sinks
 # the top's tree reaches a block's clock pin ahead of the registers by the block's own insertion
 # delay, which the block's timing view holds
 set blocks 0
-if {[info exists ::env(BLOCK_CLOCK_LATENCY)]} {
-  foreach {master latency} $::env(BLOCK_CLOCK_LATENCY) {
+if {[info exists ::env(BLOCK_CLOCK_LATENCY$suffix)]} {
+  foreach {master latency} $::env(BLOCK_CLOCK_LATENCY$suffix) {
     foreach cell [get_cells -quiet -filter "ref_name == $master"] {
       foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
         if {![sta::is_clock $pin]} continue
@@ -42,6 +47,7 @@ if {[info exists ::env(BLOCK_CLOCK_LATENCY)]} {
 # clock gates
 set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == CLK"]
 if {![llength $gate_pins]} { error "gate_latency: no clock gate found" }
-set_clock_latency [expr {$insertion - $::env(GATE_CLOCK_ADVANCE)}] $gate_pins
+set advance $::env(GATE_CLOCK_ADVANCE$suffix)
+set_clock_latency [expr {$insertion - $advance}] $gate_pins
 puts "gate_latency: [llength $sinks] sinks at $insertion ps, $blocks block clock pins,\
-  [llength $gate_pins] clock gate pins $::env(GATE_CLOCK_ADVANCE) ps ahead"
+  [llength $gate_pins] clock gate pins $advance ps ahead"

@@ -5,10 +5,16 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/3_place_hold.rpt
 report_tns -digits 1
 report_worst_slack -max -digits 1
+
+# hold against the FF latencies that its repair used
+set ::latency_corner fast
+source $::env(FLOW_SCRIPTS)/gate_latency.tcl
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/3_place_hold.rpt
 report_worst_slack -min -digits 1
+set ::latency_corner slow
+source $::env(FLOW_SCRIPTS)/gate_latency.tcl
 
 # area and utilization
 # standard cells with taps, no fill, over the core less the macros
