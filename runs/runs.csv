@@ -86,3 +86,9 @@ slack-03-port-latency,2c4a0fd,crs_lane,6_final,39.4,0.0,n/a,n/a,n/a,n/a,n/a
 slack-03-port-latency,2c4a0fd,crs_top,6_final,143.7,0.0,n/a,n/a,n/a,n/a,n/a
 signoff-03-after-release,17a4f4f,crs_lane,signoff,54.0,0.0,14.0,n/a,0,5145.8,26423
 signoff-03-after-release,17a4f4f,crs_top,signoff,112.2,0.0,11.9,n/a,0,14544,49286
+margins-01-derived,71afd23,crs_lane,6_final,62.8,0.0,n/a,1811,n/a,n/a,n/a
+margins-01-derived,71afd23,crs_top,6_final,97.1,0.0,n/a,25,n/a,n/a,n/a
+lane-10-feeds,9b912d5,crs_lane,6_final,71.0,0.0,13.0,1811,0,n/a,n/a
+release-03-signoff,935b547,crs_lane,signoff,71.0,0.0,13.0,n/a,0,n/a,n/a
+release-03-signoff,935b547,crs_top,signoff,62.2,0.0,12.5,n/a,failed,n/a,n/a
+top-28-hold-latency,1e3b304,crs_top,6_final,116.4,0.0,12.5,39,n/a,n/a,n/a
