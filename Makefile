@@ -371,6 +371,21 @@ feeds-check-bad:
 	2>&1 | tee $(WORK)/feeds_bad.log
 	grep -q "differ from those of the flow" $(WORK)/feeds_bad.log
 
+# the M4 that the lane draws over its memories, against the memories' pins
+# the strip's drc reads the lane's GDS without the memories' pins, which the lane's own drc draws,
+# so it marks the grid's pads on them as too narrow (signoff/pending)
+MEMORY_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+MEMORY_PADS = python3 $(PROJECT_DIR)/scripts/memory_pads.py --gds $(LANE_RESULTS)/6_final.gds --lef-dir $(MEMORY_LEF_DIR)
+
+.PHONY: memory-pads-check memory-pads-check-bad
+memory-pads-check:
+	$(MEMORY_PADS) --def $(LANE_RESULTS)/6_final.def
+
+memory-pads-check-bad:
+	mkdir -p $(BUILD)/crs_lane
+	! $(MEMORY_PADS) --def $(PROJECT_DIR)/tests/cases/crs_lane_moved_memory.def 2>&1 | tee $(BUILD)/crs_lane/memory_pads_bad.log
+	grep -q "lie off the memories' pins" $(BUILD)/crs_lane/memory_pads_bad.log
+
 # scan shift through every chain of a level's final netlist, and the four-state run after reset
 FINAL_NETLISTS_crs_lane = --netlist $(RESULTS)/6_final.v
 FINAL_NETLISTS_crs_top = --netlist $(RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v

@@ -267,9 +267,13 @@ targets and hand-off.
      - ``make margins`` derives each level's margins, latencies and port skews
        from its routed layout into a generated ``margins.mk``. Two
        derivations did not converge, because the worst endpoints are paths
-       that later stages rebuffer; the stage-slack target stays open.
-     - Run ``margins-01-derived`` (two iterations, before-and-after tables
-       and the cost of larger margins); ``make measure`` in ``make signoff``
+       that later stages rebuffer, and the first is kept. Placement sets the
+       FF latencies for its hold repair and the SS ones for setup; with SS
+       alone the top's placement added 5,300 hold buffers on the lanes'
+       outputs and its tree stage missed the target by 3.2 ps.
+     - Runs ``margins-01-derived`` (two iterations, before-and-after tables
+       and the cost of larger margins) and ``top-28-hold-latency``;
+       ``make measure`` in ``make signoff``
    * - DR-18
      - Global-route capacitance was within 20% of extraction on about 86% of
        the nets over 20 um at both levels, against 95%.

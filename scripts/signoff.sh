@@ -54,6 +54,8 @@ step four-state make four-state
 step lane-four-state-final make four-state-final LEVEL=crs_lane
 step top-four-state-final make four-state-final LEVEL=crs_top
 step measure-selftest make measure-selftest
+step memory-pads make memory-pads-check
+step memory-pads-bad-input make memory-pads-check-bad
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
