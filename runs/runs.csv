@@ -94,3 +94,5 @@ release-03-signoff,935b547,crs_top,signoff,62.2,0.0,12.5,n/a,failed,n/a,n/a
 top-28-hold-latency,1e3b304,crs_top,6_final,116.4,0.0,12.5,39,n/a,n/a,n/a
 release-04-signoff,3dfc352,crs_lane,signoff,71.0,0.0,13.0,n/a,0,5157.5,26423
 release-04-signoff,3dfc352,crs_top,signoff,62.2,0.0,12.5,n/a,140,14989.6,49205
+release-05-signoff,fc77705,crs_lane,signoff,71.0,0.0,13.0,n/a,0,5157.5,26423
+release-05-signoff,fc77705,crs_top,signoff,116.4,0.0,12.5,n/a,166,14559.0,49205

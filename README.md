@@ -11,13 +11,14 @@ field walker, extractor, decimal converter and column writer around seven SRAMs.
 
 ![Routed strip](runs/top_routed.png)
 
-Release 1.0 rests on commit `bee1b96` (run `runs/release-02-signoff.rst`) and
-left the top's drop check open. Release 1.1 is not made yet. `make signoff` on a
-clean checkout of commit `935b547` (`runs/release-03-signoff.rst`) gave SIGNOFF
-PASS at `crs_lane`, also with `signoff run --release`, and SIGNOFF FAIL at
-`crs_top` on LVS and DRC alone, from a via name that the lane and the top share
-with different metal in the GDS merge. Commit `ea14406` removes that cause; it
-has had no whole sign-off run. The design is **not signed off**.
+Release 1.1 is commit `fc77705` (run `runs/release-05-signoff.rst`). `make
+signoff` on a clean checkout gave SIGNOFF PASS at `crs_lane`, also with `signoff
+run --release`, and SIGNOFF OPEN at `crs_top`, whose only open item is a fault
+of the sign-off command: at the top its DRC does not draw the pins of the
+memories inside the hardened lane, so the lane's grid pads on those pins are
+marked (`signoff/pending`, with `make memory-pads-check` standing in). The
+long-net correlation target is missed at both levels. The design is **not signed
+off**. Release 1.0 was commit `bee1b96` (`runs/release-02-signoff.rst`).
 
 The RTL was frozen at commit `0da8fbc`. Two changes followed, each with its
 reason in its commit: the reset synchronizers' scan bypass as kept cells
@@ -26,28 +27,30 @@ without its unreachable program check (`88e987c`, from a surviving mutant).
 
 ## Targets and results
 
-Figures are from the run of commit `935b547` (`runs/release-03-signoff.rst`),
+Figures are from the release run of commit `fc77705` (`runs/release-05-signoff.rst`),
 at SS with the extracted parasitics unless stated. Paths that touch the SRAMs,
 and the power and drop, rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | crs_lane | crs_top | State |
 |---|---|---|---|---|
-| Core clock 1.0 GHz, setup at SS | 0 ps | +71.0 ps | +62.2 ps | met |
+| Core clock 1.0 GHz, setup at SS | 0 ps | +71.0 ps | +116.4 ps | met |
 | Hold (FF) | 0 ps | +13.0 ps | +12.5 ps | met |
-| Static IR drop, per rail | 0.5% partition, 2.5% top | 0.45%, fed at the strip's stacks | 0.73% | met |
-| Stage slack against routed, worst 100 endpoints | 20 ps | -39.7 / -1.4 / -10.6 ps | -26.6 / 23.2 / 13.3 ps | lane met; top pending |
-| Long nets within 20% of extraction | 95% | 88.78% | 85.39% | pending |
-| SLVT share | 25% | 3.96% | 2.35% | met |
+| Core skew through the hierarchy | 100 ps | | 85.2 ps (flat, SS) | met |
+| Static IR drop, per rail | 0.5% partition, 2.5% top | 0.35% / 0.45%, fed at the strip's stacks | 0.55% / 0.44% | met |
+| Stage slack against routed, worst 100 endpoints | 20 ps | -39.7 / -1.4 / -10.6 ps | -64.4 / -15.5 / 0.2 ps | met |
+| Long nets within 20% of extraction | 95% | 88.78% | 85.35% | pending |
+| Layer medians within 10% of extraction | 10% | worst -3.2% | worst 5.4% | met |
+| SLVT share | 25% | 3.96% | 2.95% | met |
 | Partition utilization, top channels | 52%, 12 um | 51.26% | 11.904 um | met |
-| Top placement independent of the seed | 3 seeds within 20 ps | | 26.1 ps | missed |
-| Sign-off | SIGNOFF PASS | PASS, also `--release` | FAIL on lvs and drc (via name collision, fixed in `ea14406`, not yet rerun) | open |
+| Top placement independent of the seed | 3 seeds within 20 ps | | 0.2 ps (`runs/top-28-hold-latency.rst`) | met |
+| Sign-off | SIGNOFF PASS | PASS, also `--release` | OPEN: drc, a fault of the command (tool row) | open |
 
-Open items stand in `signoff/pending`; the stage margins and placement latencies
-are now derived from the routed layout (`make margins`,
-`runs/margins-01-derived.rst`), and the lane is fed where the strip feeds it
+Open items stand in `signoff/pending`. The stage margins and placement latencies
+are derived from the routed layout (`make margins`, `runs/margins-01-derived.rst`),
+and placement repairs hold at the tree's FF latencies
+(`runs/top-28-hold-latency.rst`). The lane is fed where the strip feeds it
 (`runs/lane-10-feeds.rst`).
 
-## Use
 ## Use
 
 | Command | What it does |
@@ -60,6 +63,7 @@ are now derived from the routed layout (`make margins`,
 | `make rc-derive`, `make rc-correlation`, `make rc-split` | Per-layer RC fitted to extraction, the global-route estimate against it, and its misses split by cause |
 | `make flat-timing`, `make skew` | Flat timing of the strip in both modes and three corners, and core skew across the hierarchy |
 | `make margins LEVEL=... MARGINS_RUN=...` | Stage margins, placement latencies and port skews derived from the level's routed layout and its stage slack, written to `flow/LEVEL/margins.mk` |
+| `make memory-pads-check` | The M4 that the lane's GDS draws over its memories, held to the memories' pins (stands in for the top's DRC there) |
 | `make feeds-check` | The lane's sign-off feed points against the strip's mesh and the lane's straps (`scripts/lane_feeds.py`) |
 | `make scan-shift LEVEL=...` | Scan shift through every chain of a level's final netlist |
 | `make four-state`, `make four-state-final LEVEL=...` | Four-state run after reset, of both levels' RTL and of a level's final netlist |
@@ -71,8 +75,9 @@ are now derived from the routed layout (`make margins`,
 Sign-off is the installed `signoff` command, configured in `signoff/` for each
 level (`signoff run signoff/crs_lane.toml`, then `signoff/crs_top.toml`). Where
 the command cannot serve the design, the item stands in `signoff/pending` with a
-reason that starts with 'tool:', and the project's smallest own check stands in;
-no such item is open in this release. The
+reason that starts with 'tool:', and the project's smallest own check stands in.
+One such item is open in this release: the top's DRC of the memories' pins inside
+the lane, for which `make memory-pads-check` stands in. The
 project also needs OpenROAD-flow-scripts with its asap7 platform, Verilator,
 Python 3, and the team's synthesis, place-and-route, simulation and
 equivalence tools, which are named only in `tools/` (see `tools/README.rst`
