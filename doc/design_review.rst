@@ -113,7 +113,7 @@ First review
      - medium
      - 0.5% to the partition and 2.5% to the top, judged at SS, with each rail's
        bumps at a 50 um pitch.
-     - Sign-off's ``ir`` check at both levels (``release-03-signoff``); until
+     - Sign-off's ``ir`` check at both levels (``release-05-signoff``); until
        the lane's abstract gave its pins at the stacks (``lane-10-feeds``), an
        own analysis stood in at the top (``top-26-ir``)
    * - DR-13
@@ -216,7 +216,8 @@ same way.
      - One crossing checked against the DRC rules before a full run, then
        sign-off's ``drc`` and ``ir`` checks of the top (run records
        ``top-24-grid``, ``top-26-ir``, ``lane-10-feeds`` and
-       ``release-03-signoff``)
+       ``release-05-signoff``, where its
+       ``drc`` leaves the memories inside the lane undrawn, a 'tool:' row)
    * - DR-15
      - The revision counted seven channels and no height beyond the lanes:
        ``7 x 124.416 + 7 x 11.904 + 170.112 + 12 = 1,136.4`` um by 144.72 um is
@@ -255,7 +256,7 @@ targets and hand-off.
        to the landing areas. Fed there, the lane needs 0.408 um M5 straps to
        hold 0.5%. The top's check then reads each lane's current through its
        stacks, and its stand-in is removed.
-     - Runs ``lane-10-feeds`` and ``release-03-signoff`` (sign-off's ``ir``
+     - Runs ``lane-10-feeds`` and ``release-05-signoff`` (sign-off's ``ir``
        at both levels); ``make feeds-check``, seen to fail on
        ``tests/cases/crs_lane_moved_feed.toml``
    * - DR-17
@@ -282,5 +283,5 @@ targets and hand-off.
        layer cannot follow, is the largest cause, and three coupling-aimed
        attempts reached 89.47% at best. The item stays open with its figures.
      - Runs ``rc-01-misses-by-cause``, ``rc-02-release`` and
-       ``release-03-signoff`` (``make rc-correlation``, ``make rc-split``)
+       ``release-05-signoff`` (``make rc-correlation``, ``make rc-split``)
 
