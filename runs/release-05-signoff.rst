@@ -4,13 +4,14 @@ Release run, make signoff on commit fc77705
 ``make signoff`` on a fresh clone of commit ``fc77705`` rebuilt both levels to GDS (lane 143 s,
 top 256 s at 8 threads), ran the sign-off command on each (``--record``, lane first) and the
 project's scripts. ``signoff run --release`` then ran on each level of the same build, and
-``make handoff`` wrote both levels' views there. This run is release 1.1.
+``make handoff`` wrote both levels' views there (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, SDC by mode, with checksums). This run is release 1.1.
 
 =====================  ==========================================  ==========================================
 Check                  crs_lane                                    crs_top
 =====================  ==========================================  ==========================================
 Verdict                SIGNOFF PASS (27 passed)                    SIGNOFF OPEN (27 passed, drc open)
-``--release``          SIGNOFF PASS (28 passed)                    see below
+``--release``          SIGNOFF PASS (28 passed)                    SIGNOFF FAIL (28 passed, drc)
 Setup, SS              +71.0 ps                                    +116.4 ps
 Hold, FF               +13.0 ps                                    +12.5 ps
 Drop, VDD / VSS        0.35% / 0.45% (limit 0.5%)                  0.55% / 0.44% (limit 2.5%)
@@ -27,6 +28,16 @@ the one of ``top-28-hold-latency``. The top's only open item is the command's fa
   OPEN  drc          3 of 4 items passed, 3125 s
           fail rule/M4.W.3: 166 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (375.91, 44.11) in crs_top, (375.63, 44.11) in crs_top, (375.91, 44.88) in crs_top and 163 more; stock blocks have none [open: tool: ...]
   SIGNOFF OPEN crs_top (not signed off): 27 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+At the release bars nothing may be open, so ``signoff run --release`` of the top fails on the same
+item, with every other check passed (``record`` among them, which compares the figures with
+``runs/signoff.csv``):
+
+::
+
+  FAIL  drc          3 of 4 items passed, 2769 s
+          fail rule/M4.W.3: 166 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (375.91, 44.11) in crs_top, ... [open: tool: ...]
+  SIGNOFF FAIL crs_top (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The 166 markers lie in the same two columns of the lane's coordinates as before (x = 27.096 and
 75.696 um), now in lanes 0, 2, 3, 4 and 6 of the windows drawn. ``make memory-pads-check`` passed
@@ -84,3 +95,7 @@ Not run or not judged
 The sign-off command found no ``../shared/lock`` in the clone, so its ``lock`` check was not
 applicable in this run; the limit files of this commit were compared with the locked ones by
 ``diff`` and are equal. The drc deck ran on a fifth of each level's windows, as the command draws them.
+
+``.ci/run`` from a clean clone of commit ``07c3327`` (this record's documents aside, the same
+files) with an empty HOME passed: 20 passed, 0 failed, 1,417 s while the top's ``--release`` run
+shared the machine.

@@ -43,7 +43,7 @@ and the power and drop, rest on the SRAMs' typical-only views and are estimates.
 | SLVT share | 25% | 3.96% | 2.95% | met |
 | Partition utilization, top channels | 52%, 12 um | 51.26% | 11.904 um | met |
 | Top placement independent of the seed | 3 seeds within 20 ps | | 0.2 ps (`runs/top-28-hold-latency.rst`) | met |
-| Sign-off | SIGNOFF PASS | PASS, also `--release` | OPEN: drc, a fault of the command (tool row) | open |
+| Sign-off | SIGNOFF PASS | PASS, also `--release` | OPEN: drc, a fault of the command (tool row); `--release` FAIL on that item alone | open |
 
 Open items stand in `signoff/pending`. The stage margins and placement latencies
 are derived from the routed layout (`make margins`, `runs/margins-01-derived.rst`),
