@@ -92,7 +92,7 @@ as its layout did not. The item stays in ``signoff/pending`` with its attempts.
 Not run or not judged
 ---------------------
 
-The sign-off command found no ``../shared/lock`` in the clone, so its ``lock`` check was not
+The sign-off command found no locked limit files beside the clone, so its ``lock`` check was not
 applicable in this run; the limit files of this commit were compared with the locked ones by
 ``diff`` and are equal. The drc deck ran on a fifth of each level's windows, as the command draws them.
 
