@@ -230,10 +230,11 @@ report:
 # layout picture, of the die or of PICTURE_AREA (x0 y0 x1 y1 in um)
 PICTURE_STAGE ?= 3_place
 PICTURE_AREA ?=
+PICTURE_SUPPLY ?= 0
 PICTURE_NAME ?= $(PICTURE_STAGE)
 picture:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/$(PICTURE_STAGE).def IMAGE_FILE=$(WORK)/$(PICTURE_NAME).png \
-	IMAGE_AREA="$(PICTURE_AREA)" \
+	IMAGE_AREA="$(PICTURE_AREA)" IMAGE_SUPPLY=$(PICTURE_SUPPLY) \
 	LEF_FILES="$(TECH_LEF_FILES)" openroad -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
 
 clean:

@@ -3,9 +3,11 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# supply wires hidden
+# supply wires hidden, unless IMAGE_SUPPLY is 1
 # the display controls need the window, so the straps are taken out of this session instead
+set supply [expr {[info exists ::env(IMAGE_SUPPLY)] && $::env(IMAGE_SUPPLY) eq "1"}]
 foreach net [[ord::get_db_block] getNets] {
+  if {$supply} break
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach wire [$net getSWires] {
     odb::dbSWire_destroy $wire

@@ -64,7 +64,7 @@ export MEMORY_PIN_ROOM = 2
 # taps and grid
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_post.tcl
 export PDN_PIN_LAYER = M5
 # the memories' M4 supply pins are the M4 straps: pdngen finds no via from the 18 nm M2 rails to
 # M4 straps over the rows (PDN-0110), and rails beside them lose their M5 stacks (PDN-0179)

@@ -74,7 +74,7 @@ export MEMORY_PIN_ROOM = 2
 # the mesh is sized against the bump array in the specification
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_post.tcl
 export PDN_PIN_LAYER = M9
 export PDN_STRAPS = {M5 0.12 0.072 5.4 0.3} {M8 1.6 1.0 8.1 1.0} {M9 1.6 1.0 6.25 1.0}
 # a stack from M5 to M8 has an M6 pad as tall as its cut array, and M6 may be no taller than
