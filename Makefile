@@ -14,7 +14,7 @@ WORK = $(BUILD)/$(LEVEL)
 SYNTH_DIR = $(WORK)/synth
 RESULTS = $(WORK)/results/asap7/$(LEVEL)/flow
 # the measurement scripts in flow/scripts read layouts and change none
-MEASURE_TCL = %/endpoint_slack.tcl %/net_caps.tcl %/flat_timing.tcl %/clock_arrivals.tcl
+MEASURE_TCL = %/endpoint_slack.tcl %/net_caps.tcl %/flat_timing.tcl %/clock_arrivals.tcl %/hold_hops.tcl
 FLOW_FILES = $(CONFIG) $(PROJECT_DIR)/flow/$(LEVEL)/margins.mk $(filter-out $(MEASURE_TCL),$(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
 
 -include $(TECH_DIR)/tech.mk
@@ -290,6 +290,18 @@ measure-stage-slack:
 measure-selftest:
 	scripts/measure/selftest.sh
 	FLAT_RUN='$(FLAT_RUN)' SELFTEST_OUT=$(WORK)/measure/selftest_rc $(PROJECT_DIR)/scripts/measure/selftest_rc.sh
+
+# hold of the scan shift hops at FF, and the hold buffers by what they drive, against sign-off's
+# cell area and power at SS; it reads the level's sign-off run, so it runs after one
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(LEVEL)
+.PHONY: measure-hold-hops
+measure-hold-hops:
+	mkdir -p $(MEASURE_DIR)/hold_hops
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/hold_hops.tcl CORNERS=fast HOLD_HOPS_OUT=$(MEASURE_DIR)/hold_hops \
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(MEASURE_DIR) LOG_DIR=$(MEASURE_DIR) RUN_LOG_NAME_STEM=hold_hops > /dev/null \
+	|| echo "hold hops failed, see $(MEASURE_DIR)/hold_hops.log"
+	$(MEASURE)/hold_hops.py --level $(LEVEL) --hops $(MEASURE_DIR)/hold_hops --signoff $(SIGNOFF_DIR) \
+	| tee $(MEASURE_DIR)/hold-hops.log
 
 # wire values fitted to the final extraction, and the global-route estimate against it
 NET_CAPS = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/net_caps.tcl NET_CAPS_OUT=$(MEASURE_DIR)/net_caps \
