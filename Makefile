@@ -386,7 +386,7 @@ feeds-check-bad:
 
 # the M4 that the lane draws over its memories, against the memories' pins
 # the strip's drc reads the lane's GDS without the memories' pins, which the lane's own drc draws,
-# so it marks the grid's pads on them as too narrow (signoff/pending)
+# so the pads there must be legal on their own (flow/scripts/pdn_post.tcl) and lie on a pin
 MEMORY_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 MEMORY_PADS = python3 $(PROJECT_DIR)/scripts/memory_pads.py --gds $(LANE_RESULTS)/6_final.gds --lef-dir $(MEMORY_LEF_DIR)
 
