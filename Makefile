@@ -402,13 +402,15 @@ memory-pads-check-bad:
 # scan shift through every chain of a level's final netlist, and the four-state run after reset
 FINAL_NETLISTS_crs_lane = --netlist $(RESULTS)/6_final.v
 FINAL_NETLISTS_crs_top = --netlist $(RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v
-LANE_STITCH_LOG_crs_top = --lane-stitch-log $(subst /results/,/logs/,$(LANE_RESULTS))/3_3_place_gp.log
+LANE_STITCH_LOG_crs_top = --lane-stitch-log $(subst /results/,/logs/,$(LANE_RESULTS))/3_3_place_gp.log \
+	--lane-chains $(subst /results/,/reports/,$(LANE_RESULTS))/scan_chains.txt
 SCAN_SHIFT_DIR = $(WORK)/scan_shift
 FOUR_STATE_DIR = $(BUILD)/four_state
 .PHONY: scan-shift scan-shift-selftest four-state four-state-final four-state-selftest
 scan-shift:
 	python3 scripts/scan_shift.py --level $(LEVEL) $(FINAL_NETLISTS_$(LEVEL)) $(LANE_STITCH_LOG_$(LEVEL)) \
-	--stitch-log $(WORK)/logs/asap7/$(LEVEL)/flow/3_3_place_gp.log --build $(SCAN_SHIFT_DIR)
+	--stitch-log $(WORK)/logs/asap7/$(LEVEL)/flow/3_3_place_gp.log --chains $(WORK)/reports/asap7/$(LEVEL)/flow/scan_chains.txt \
+	--build $(SCAN_SHIFT_DIR)
 
 scan-shift-selftest:
 	python3 scripts/scan_shift.py --self-test --build $(BUILD)/scan_shift_selftest

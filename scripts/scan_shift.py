@@ -563,13 +563,16 @@ def expected_layout(level, width):
 STITCH_LINE = re.compile(r'scan: chain (\d+) on (\S+), (\d+) flops, (\S+) to (\S+)\s*$')
 
 
+def read_text(path, what):
+    try:
+        return Path(path).read_text(errors='replace')
+    except OSError as error:
+        raise CheckError(f'cannot read {what} {path}: {error.strerror}')
+
+
 def read_stitch_log(path):
     chains = {}
-    try:
-        text = Path(path).read_text(errors='replace')
-    except OSError as error:
-        raise CheckError(f'cannot read stitch log {path}: {error.strerror}')
-    for line in text.splitlines():
+    for line in read_text(path, 'stitch log').splitlines():
         match = STITCH_LINE.search(line)
         if match:
             unescape = lambda name: name.replace('\\', '')
@@ -578,6 +581,35 @@ def read_stitch_log(path):
     if not chains:
         raise CheckError(f'stitch log {path} names no chain')
     return chains
+
+
+def read_chain_file(path):
+    # one line a chain: scan bit, clock, then its flops from scan_in on
+    chains = {}
+    for number, line in enumerate(read_text(path, 'chain file').splitlines(), 1):
+        words = line.split()
+        if len(words) < 3 or not words[0].isdigit():
+            raise CheckError(f'chain file {path} line {number} not parsed')
+        chains[int(words[0])] = (words[1], [word.replace('\\', '') for word in words[2:]])
+    if not chains:
+        raise CheckError(f'chain file {path} names no chain')
+    return chains
+
+
+def compare_order(chain, own, listed):
+    # own flops in scan order (scan_in first) against the chain file, flop by flop
+    clock, flops = listed
+    problems = []
+    if chain.clocks != {clock}:
+        problems.append(f'clock {sorted(chain.clocks)} where the chain file has {clock}')
+    if len(own) != len(flops):
+        problems.append(f'{len(own)} flops where the chain file has {len(flops)}')
+    else:
+        for position, (found, expected) in enumerate(zip(own, flops)):
+            if found != expected:
+                problems.append(f'flop {position} is {found} where the chain file has {expected}')
+                break
+    return problems
 
 
 def compare_log(chain, own, logged):
@@ -819,6 +851,8 @@ def trace(design, level, args):
 
     own_log = read_stitch_log(args.stitch_log) if args.stitch_log else None
     lane_log = read_stitch_log(args.lane_stitch_log) if args.lane_stitch_log else None
+    own_file = read_chain_file(args.chains) if args.chains else None
+    lane_file = read_chain_file(args.lane_chains) if args.lane_chains else None
     tracer = Tracer(design)
     layout = expected_layout(level, width)
     chains = []
@@ -845,6 +879,20 @@ def trace(design, level, args):
                     problems.append(f'{len(own)} flops of {level} that the stitch log does not name')
                 else:
                     problems += compare_log(chain, own, logged)
+            if own_file is not None and (own or index in own_file):
+                listed = own_file.get(index)
+                if listed is None:
+                    problems.append(f'{len(own)} flops of {level} that the chain file does not name')
+                else:
+                    problems += compare_order(chain, own, listed)
+            if lane_file is not None and chain.blocks:
+                name, inner_index, inner = chain.blocks[0]
+                listed = lane_file.get(inner_index)
+                if listed is None:
+                    problems.append(f'lane chain {inner_index} is not in the lane chain file')
+                else:
+                    problems += [f'in {name}: {problem}'
+                                 for problem in compare_order(inner, list(reversed(inner.flops)), listed)]
             if lane_log is not None and chain.blocks:
                 name, inner_index, inner = chain.blocks[0]
                 logged = lane_log.get(inner_index)
@@ -911,10 +959,17 @@ SELF_TESTS = [
     ('crs_lane', 'scan_gated_clock.v', [], 1, 'X at scan_out[1]'),
     ('crs_lane', 'scan_chains_good.v', ['--stitch-log', 'scan_wrong_length.log'], 1,
      '4 flops where the stitch log has 5'),
+    ('crs_lane', 'scan_chains_good.v', ['--chains', 'scan_chains_good.txt'], 0,
+     'scan shift crs_lane: 4 passed, 0 failed'),
+    ('crs_lane', 'scan_chains_good.v', ['--chains', 'scan_chains_swapped.txt'], 1,
+     'flop 1 is u_count.f01$_DFF_P_ where the chain file has u_count.f02$_DFF_P_'),
     ('crs_lane', 'scan_missing_port.v', [], 1, 'FAIL crs_lane has no output port scan_out'),
     ('crs_lane', 'scan_unparsed.v', [], 1, 'not parsed, line'),
     ('crs_top', 'scan_top_good.v', ['--lane-netlist', 'scan_chains_good.v'] + TOP_LOGS, 0,
      'scan shift crs_top: 33 passed, 0 failed'),
+    ('crs_top', 'scan_top_good.v', ['--lane-netlist', 'scan_chains_good.v', '--chains', 'scan_top_good.txt',
+                                    '--lane-chains', 'scan_chains_swapped.txt'], 1,
+     'in g_lane[0].u_lane: flop 1 is u_count.f01$_DFF_P_'),
     ('crs_top', 'scan_top_swapped_lane.v', ['--lane-netlist', 'scan_chains_good.v'] + TOP_LOGS, 1,
      'FAIL chain 13: reaches scan_in[14], not scan_in[13]'),
     ('crs_top', 'scan_top_good.v', ['--lane-netlist', 'scan_gated_clock.v'] + TOP_LOGS, 1,
@@ -928,7 +983,7 @@ def self_test(args):
     passed = failed = 0
     for number, (level, netlist, options, code, expected) in enumerate(SELF_TESTS):
         build = Path(args.build) / 'self_test' / f'{number:02d}_{Path(netlist).stem}'
-        options = [str(cases / option) if option.endswith(('.log', '.v')) else option for option in options]
+        options = [str(cases / option) if option.endswith(('.log', '.v', '.txt')) else option for option in options]
         command = [sys.executable, __file__, '--level', level, '--netlist', str(cases / netlist),
                    '--build', str(build), '--seed', str(args.seed)] + options
         result = subprocess.run(command, capture_output=True, text=True)
@@ -952,6 +1007,8 @@ def main():
     parser.add_argument('--lane-netlist', help='lane netlist, for crs_top')
     parser.add_argument('--stitch-log', help='placement log with the level\'s "scan: chain" lines')
     parser.add_argument('--lane-stitch-log', help='the lane\'s placement log, for crs_top')
+    parser.add_argument('--chains', help='chain file of the level, one line a chain with its flops in order')
+    parser.add_argument('--lane-chains', help='the lane\'s chain file, for crs_top')
     parser.add_argument('--build', default=str(ROOT / 'build' / 'scan_shift'))
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--timeout', type=int, default=900, help='seconds for the simulation')

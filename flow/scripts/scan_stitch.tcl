@@ -9,43 +9,12 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set pitch [expr {round($::env(SCAN_ROW_PITCH) * 1000)}]
 set pins_west [expr {[info exists ::env(SCAN_PINS_EAST)] ? 0 : 1}]
-set sync_first [expr {[info exists ::env(SCAN_SYNC_FIRST)] ? $::env(SCAN_SYNC_FIRST) : {}}]
+source $::env(FLOW_SCRIPTS)/scan_common.tcl
 
-# walks between blocks
-# with SCAN_BETWEEN_BLOCKS each band is walked one stretch between placed blocks at a time, from
-# west to east, so that a chain crosses each block once a band, not once a row
-set edges {}
-if {[info exists ::env(SCAN_BETWEEN_BLOCKS)] && $::env(SCAN_BETWEEN_BLOCKS)} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
-  }
-  set edges [lsort -integer $edges]
-}
-
-# long hops
-# SCAN_HOP_BUFFER holds {master length}: a hop longer than length um is driven by a buffer beside
-# the flop that launches it, so that the scan wire does not load that flop's functional output
-set hop_master {}
-set hop_limit 0
-if {[info exists ::env(SCAN_HOP_BUFFER)]} {
-  lassign $::env(SCAN_HOP_BUFFER) hop_name hop_length
-  set hop_master [[ord::get_db] findMaster $hop_name]
-  if {$hop_master eq "NULL"} { error "scan: no master $hop_name" }
-  set hop_limit [expr {round($hop_length * 1000)}]
-}
 set hops 0
 set port_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 if {$port_master eq "NULL"} { error "scan: no master $::env(SCAN_PORT_BUFFER)" }
 set core [$block getCoreArea]
-
-proc stretch_of {x edges} {
-  set index 0
-  foreach edge $edges {
-    if {$x >= $edge} { incr index }
-  }
-  return $index
-}
 
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -59,35 +28,9 @@ proc port_net {name} {
   return $net
 }
 
-# a buffer at x y that takes net and drives a new net, NAME_net
-proc scan_buffer {master name x y net} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach term [$buffer getITerms] {
-    if {[$term isInputSignal]} { $term connect $net }
-  }
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach term [$buffer getITerms] {
-    if {[$term isOutputSignal]} { $term connect $output }
-  }
-  return [list $buffer $output]
-}
-
-proc output_net {inst} {
-  set block [ord::get_db_block]
-  set term [$inst findITerm QN]
-  set net [$term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$inst getName]_scan]
-    $term connect $net
-  }
-  return $net
-}
-
 set stitched 0
 set report {}
+set chains {}
 set scan_bits [llength [get_ports scan_in*]]
 foreach chain_set $::env(SCAN_CHAINS) {
   lassign $chain_set clock count first
@@ -125,17 +68,13 @@ foreach chain_set $::env(SCAN_CHAINS) {
 
     # synchronizer second stages behind their first
     foreach inst $order {
-      if {[lsearch -glob $sync_first [$inst getName]] < 0} continue
-      set next {}
-      foreach term [[output_net $inst] getITerms] {
-        set reader [$term getInst]
-        if {[[$term getMTerm] getName] eq "D" && $reader in $order} { set next $reader }
-      }
-      if {$next eq ""} { error "scan: [$inst getName] feeds no flop of its chain" }
+      if {![sync_first_stage $inst $sync_first]} continue
+      set next [sync_second_stage $inst]
+      if {$next eq "" || $next ni $order} { error "scan: [$inst getName] feeds no flop of its chain" }
       set order [lsearch -all -inline -not -exact $order $next]
       set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $next]
     }
-    if {[lsearch -glob $sync_first [[lindex $order end] getName]] >= 0} {
+    if {[sync_first_stage [lindex $order end] $sync_first]} {
       error "scan: chain $clock/$k would end on a synchronizer's first stage"
     }
 
@@ -173,6 +112,7 @@ foreach chain_set $::env(SCAN_CHAINS) {
     }
     $out connect $net
     incr stitched [llength $order]
+    lappend chains [list $bit $clock [lmap inst $order { $inst getName }]]
     lappend report [format "scan: chain %d on %s, %d flops, %s to %s" $bit $clock [llength $order] \
       [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
@@ -197,4 +137,5 @@ while {$again} {
 }
 
 puts [join $report \n]
+write_chain_file $chains
 puts "scan: $stitched flops stitched, $hops long hops buffered, $removed unloaded ties and buffers removed"
