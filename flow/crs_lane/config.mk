@@ -102,6 +102,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export CTS_DETACH_MASTERS = fakeram*
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# chains ordered again along the built tree, ahead of its hold repair, so that a shift hop
+# shares its leaf: stitched before the tree, half the hops crossed leaves and took hold buffers
+export SCAN_REORDER = 1
 # global route
 # with the wide supply straps the routed nets detour on M5, and seven pins ended over the slew
 # limit that repair had met on the estimate (run record lane-10-feeds). repair at global route

@@ -129,6 +129,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export CTS_DETACH_MASTERS = fakeram*
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# chains ordered again along the built tree, ahead of its hold repair, so that a shift hop
+# shares its leaf: stitched before the tree, half the hops crossed leaves and took hold buffers
+export SCAN_REORDER = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 # about 14,500 of the top's endpoints need hold buffers after the tree, mostly the queues' flop to

@@ -44,6 +44,11 @@ foreach entry $::memory_clocks {
   puts [format "cts: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# scan chains along the tree
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+}
+
 # timing after the tree
 # port budgets count from the tree's mean arrival, so the constraints are read again now
 set ::clock_tree_built 1
