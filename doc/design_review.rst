@@ -216,8 +216,7 @@ same way.
      - One crossing checked against the DRC rules before a full run, then
        sign-off's ``drc`` and ``ir`` checks of the top (run records
        ``top-24-grid``, ``top-26-ir``, ``lane-10-feeds`` and
-       ``release-05-signoff``, where its
-       ``drc`` leaves the memories inside the lane undrawn, a 'tool:' row)
+       ``release-06-signoff``)
    * - DR-15
      - The revision counted seven channels and no height beyond the lanes:
        ``7 x 124.416 + 7 x 11.904 + 170.112 + 12 = 1,136.4`` um by 144.72 um is
@@ -283,5 +282,18 @@ targets and hand-off.
        layer cannot follow, is the largest cause, and three coupling-aimed
        attempts reached 89.47% at best. The item stays open with its figures.
      - Runs ``rc-01-misses-by-cause``, ``rc-02-release`` and
-       ``release-05-signoff`` (``make rc-correlation``, ``make rc-split``)
+       ``release-06-signoff`` (``make rc-correlation``, ``make rc-split``)
+   * - DR-19
+     - Where a lane M5 strap crosses the end of a memory's M4 supply pin, the
+       grid drew the whole 0.16 or 0.28 x 0.096 um crossing as the via's M4
+       pad. The top's DRC reads the lane's memories without their pins, and a
+       pad of 96 nm height and under 481 nm length breaks M4.W.3 by itself:
+       166 markers at lane x = 27.096 and 75.696 um.
+     - medium
+     - Each such pad is cut to its cuts' height (24 nm), as the pads of full
+       crossings are, by query in the grid stage's post script, so that it is
+       legal without the pin around it and lies inside the pin.
+     - One pin's 10 um cut through the flow's deck, then sign-off's ``drc`` of
+       the top at two draws (runs ``lane-11-memory-pads`` and
+       ``release-06-signoff``); ``make memory-pads-check``
 

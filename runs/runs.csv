@@ -96,3 +96,9 @@ release-04-signoff,3dfc352,crs_lane,signoff,71.0,0.0,13.0,n/a,0,5157.5,26423
 release-04-signoff,3dfc352,crs_top,signoff,62.2,0.0,12.5,n/a,140,14989.6,49205
 release-05-signoff,fc77705,crs_lane,signoff,71.0,0.0,13.0,n/a,0,5157.5,26423
 release-05-signoff,fc77705,crs_top,signoff,116.4,0.0,12.5,n/a,166,14559.0,49205
+lane-11-memory-pads,61c42ef,crs_lane,signoff,96.4,0.0,11.9,n/a,0,5141.8,26423
+release-06-signoff,3ff73aa,crs_lane,signoff,96.4,0.0,11.9,n/a,0,5141.8,26423
+release-06-signoff,3ff73aa,crs_top,signoff,71.3,0.0,7.5,n/a,0,14460.1,49260
+top-29-scan-reorder,56acdb3,crs_lane,signoff,81.2,0.0,13.3,n/a,0,4935.4,26423
+top-29-scan-reorder,56acdb3,crs_top,6_final,65.2,0.0,12.5,n/a,n/a,13527.5,n/a
+top-29-scan-reorder,ab6f25f,crs_top,6_final,134.3,0.0,12.3,n/a,n/a,13484.8,49218

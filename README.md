@@ -11,14 +11,21 @@ field walker, extractor, decimal converter and column writer around seven SRAMs.
 
 ![Routed strip](runs/top_routed.png)
 
-Release 1.1 is commit `fc77705` (run `runs/release-05-signoff.rst`). `make
-signoff` on a clean checkout gave SIGNOFF PASS at `crs_lane`, also with `signoff
-run --release`, and SIGNOFF OPEN at `crs_top`, whose only open item is a fault
-of the sign-off command: at the top its DRC does not draw the pins of the
-memories inside the hardened lane, so the lane's grid pads on those pins are
-marked (`signoff/pending`, with `make memory-pads-check` standing in). The
-long-net correlation target is missed at both levels. The design is **not signed
-off**. Release 1.0 was commit `bee1b96` (`runs/release-02-signoff.rst`).
+Release 1.2 is commit `3ff73aa` (run `runs/release-06-signoff.rst`). `make
+signoff` on a clean checkout, with the locked files beside it, gave SIGNOFF PASS at
+`crs_lane` and at `crs_top`, and both also passed `signoff run --release`. The
+lane's grid pads on its memories' pins are now legal on their own
+(`runs/lane-11-memory-pads.rst`), so the top's DRC, which does not draw the pins of
+memories inside a hardened block, has nothing to mark there. Two of the project's
+own targets are missed and stand in `signoff/pending`: the long-net correlation at
+both levels and the top's stage slack at placement and at the tree stage. Since
+those scripts of `make signoff` fail, the design is **not signed off**.
+Release 1.1 was commit `fc77705` (`runs/release-05-signoff.rst`) and release 1.0
+commit `bee1b96` (`runs/release-02-signoff.rst`).
+
+Commits after the release reorder the scan chains along the built clock tree and
+derive the top's stage margins again (`runs/top-29-scan-reorder.rst`); no release
+run has been made on them.
 
 The RTL was frozen at commit `0da8fbc`. Two changes followed, each with its
 reason in its commit: the reset synchronizers' scan bypass as kept cells
@@ -27,23 +34,23 @@ without its unreachable program check (`88e987c`, from a surviving mutant).
 
 ## Targets and results
 
-Figures are from the release run of commit `fc77705` (`runs/release-05-signoff.rst`),
+Figures are from the release run of commit `3ff73aa` (`runs/release-06-signoff.rst`),
 at SS with the extracted parasitics unless stated. Paths that touch the SRAMs,
 and the power and drop, rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | crs_lane | crs_top | State |
 |---|---|---|---|---|
-| Core clock 1.0 GHz, setup at SS | 0 ps | +71.0 ps | +116.4 ps | met |
-| Hold (FF) | 0 ps | +13.0 ps | +12.5 ps | met |
-| Core skew through the hierarchy | 100 ps | | 85.2 ps (flat, SS) | met |
-| Static IR drop, per rail | 0.5% partition, 2.5% top | 0.35% / 0.45%, fed at the strip's stacks | 0.55% / 0.44% | met |
-| Stage slack against routed, worst 100 endpoints | 20 ps | -39.7 / -1.4 / -10.6 ps | -64.4 / -15.5 / 0.2 ps | met |
-| Long nets within 20% of extraction | 95% | 88.78% | 85.35% | pending |
-| Layer medians within 10% of extraction | 10% | worst -3.2% | worst 5.4% | met |
-| SLVT share | 25% | 3.96% | 2.95% | met |
-| Partition utilization, top channels | 52%, 12 um | 51.26% | 11.904 um | met |
+| Core clock 1.0 GHz, setup at SS | 0 ps | +96.4 ps | +71.3 ps | met |
+| Hold (FF) | 0 ps | +11.9 ps | +7.5 ps | met |
+| Core skew through the hierarchy | 100 ps | | 61.3 ps (flat, SS) | met |
+| Static IR drop, per rail | 0.5% partition, 2.5% top | 0.35% / 0.45%, fed at the strip's stacks | 0.52% / 0.61% | met |
+| Stage slack against routed, worst 100 endpoints | 20 ps | -44.7 / -10.7 / 1.1 ps | 65.1 / 47.8 / -4.3 ps | pending (top) |
+| Long nets within 20% of extraction | 95% | 87.8% | 85.11% | pending |
+| Layer medians within 10% of extraction | 10% | worst -3.4% | worst 5.5% | met |
+| SLVT share | 25% | 4.00% | 2.74% | met |
+| Partition utilization, top channels | 52%, 12 um | 51.10% | 11.904 um | met |
 | Top placement independent of the seed | 3 seeds within 20 ps | | 0.2 ps (`runs/top-28-hold-latency.rst`) | met |
-| Sign-off | SIGNOFF PASS | PASS, also `--release` | OPEN: drc, a fault of the command (tool row); `--release` FAIL on that item alone | open |
+| Sign-off | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | met |
 
 Open items stand in `signoff/pending`. The stage margins and placement latencies
 are derived from the routed layout (`make margins`, `runs/margins-01-derived.rst`),
@@ -63,9 +70,10 @@ and placement repairs hold at the tree's FF latencies
 | `make rc-derive`, `make rc-correlation`, `make rc-split` | Per-layer RC fitted to extraction, the global-route estimate against it, and its misses split by cause |
 | `make flat-timing`, `make skew` | Flat timing of the strip in both modes and three corners, and core skew across the hierarchy |
 | `make margins LEVEL=... MARGINS_RUN=...` | Stage margins, placement latencies and port skews derived from the level's routed layout and its stage slack, written to `flow/LEVEL/margins.mk` |
-| `make memory-pads-check` | The M4 that the lane's GDS draws over its memories, held to the memories' pins (stands in for the top's DRC there) |
+| `make memory-pads-check` | The M4 that the lane's GDS draws over its memories, held to the memories' pins, which the top's DRC does not draw |
 | `make feeds-check` | The lane's sign-off feed points against the strip's mesh and the lane's straps (`scripts/lane_feeds.py`) |
-| `make scan-shift LEVEL=...` | Scan shift through every chain of a level's final netlist |
+| `make scan-shift LEVEL=...` | Scan shift through every chain of a level's final netlist, each chain's order held to the chain file that the flow wrote |
+| `make measure-hold-hops LEVEL=...` | Hold of every scan shift hop at FF split into its parts, and the hold buffers by what they drive, against sign-off's area and power (after a sign-off run) |
 | `make four-state`, `make four-state-final LEVEL=...` | Four-state run after reset, of both levels' RTL and of a level's final netlist |
 | `make bench`, `make rates` | The strip testbench's runs; bytes per cycle against record length |
 | `make floorplan-check`, `make floorplan-check-outline` | Floorplan and scan targets on the placed DEF; both outlines against their area goals and the strip's aspect |
@@ -76,8 +84,9 @@ Sign-off is the installed `signoff` command, configured in `signoff/` for each
 level (`signoff run signoff/crs_lane.toml`, then `signoff/crs_top.toml`). Where
 the command cannot serve the design, the item stands in `signoff/pending` with a
 reason that starts with 'tool:', and the project's smallest own check stands in.
-One such item is open in this release: the top's DRC of the memories' pins inside
-the lane, for which `make memory-pads-check` stands in. The
+No such item is open in this release. The top's DRC does not draw the pins of the
+memories inside the lane, so `make memory-pads-check` holds every M4 shape that
+the lane draws over its memories to their pins. The
 project also needs OpenROAD-flow-scripts with its asap7 platform, Verilator,
 Python 3, and the team's synthesis, place-and-route, simulation and
 equivalence tools, which are named only in `tools/` (see `tools/README.rst`
