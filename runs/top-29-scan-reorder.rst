@@ -106,6 +106,14 @@ The top's leakage rose by 10% (1.180 to 1.299 mW) while its cell area fell by 7.
 larger margins more cells were made SLVT (4.70% against 2.95%). Total power of the top's own cells
 fell by 2.7%, and the lane's leakage and power did not move.
 
+Flat timing and skew of the reordered strip (``make flat-timing``, ``make skew`` on the lane of
+``56acdb3`` and the top of ``ab6f25f``) passed in both modes and three corners, but with less
+room than the release: setup +70.8 ps at SS inside each lane's converter, and hold +2.7 ps at FF
+from ``rec_tdata[156]`` to ``u_framer.spare_data[156]`` (+11.9 ps in ``release-06-signoff``).
+Sign-off of the top alone reads that input's hold at +12.3 ps; the difference was not traced. The
+core skew across the hierarchy is 70.3 ps at SS, 54.3 ps at TT and 45.3 ps at FF. Scan shift
+through all 33 chains and the four-state runs of both final netlists passed.
+
 Not run
 -------
 
