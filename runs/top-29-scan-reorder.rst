@@ -114,11 +114,29 @@ Sign-off of the top alone reads that input's hold at +12.3 ps; the difference wa
 core skew across the hierarchy is 70.3 ps at SS, 54.3 ps at TT and 45.3 ps at FF. Scan shift
 through all 33 chains and the four-state runs of both final netlists passed.
 
+The top's whole sign-off run on the layout with the new margins (``signoff run
+signoff/crs_top.toml``, 14 jobs, 43 minutes) passed 28 checks, ``drc`` at the default draw and
+``lvs``, ``ir`` and ``mutants`` among them:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2225 s
+        note: 272690 markers lie in 17 rules that stock blocks break too, and are not judged
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail crs_lane: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  record       12 of 16 items passed, 0 s
+  SIGNOFF FAIL crs_top (not signed off): 28 passed; failed: levels, record
+
+``levels`` failed because the reordered lane's own run had been written to another folder than
+the one that the top's run reads, and ``record`` because the figures moved from those of
+release 1.2 (cell area 13,485 against 14,460 um², setup +134.3 against +71.3 ps). The top's
+power of 19.5 mW is its own cells only, for the same reason as ``levels``.
+
 Not run
 -------
 
-No release run has been made on these commits. The top's whole sign-off run (``drc``, ``lvs``,
-``ir`` and the rest), its power with the lanes, and its DRC at a second draw are open, and the
+No release run has been made on these commits. The top's power with the lanes and its DRC at a
+second draw are open, and the
 layouts were built at 6 threads, where the release flow uses 8. The measurement script was seen
 to fail on a short or cut ``hops.csv``, a missing folder, a missing power table, a power log
 without its end line and another level's sign-off folder; those inputs are not kept as test
