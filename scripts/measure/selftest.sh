@@ -71,6 +71,23 @@ expect slack_routed_empty fail "holds no endpoint" \
 expect slack_too_few fail "holds 8 endpoints, fewer than 100" \
   python3 $measure/stage_slack.py --routed $cases/routed.slack.csv $cases/3_place_close.slack.csv
 
+# hold of the shift hops against sign-off's power table
+hops="python3 $measure/hold_hops.py"
+hop_cases=$cases/hold_hops
+expect hops_good pass "" $hops --hops $hop_cases/good --signoff $hop_cases/signoff
+expect hops_parts fail "the parts add up to 31.000 ps against a slack of 33.000 ps" \
+  $hops --hops $hop_cases/parts --signoff $hop_cases/signoff
+expect hops_negative fail "hold_hop_worst_slack_ps -1.00 0 FAIL" \
+  $hops --hops $hop_cases/negative --signoff $hop_cases/signoff
+expect hops_short fail "hops.csv holds 2 hops of the 3 written" \
+  $hops --hops $hop_cases/short --signoff $hop_cases/signoff
+expect hops_stray_buffer fail "hold buffer hold2 is not in sign-off's power table" \
+  $hops --hops $hop_cases/stray_buffer --signoff $hop_cases/signoff
+expect hops_power_at_tt fail "sign-off's power run is at TT, not at SS" \
+  $hops --hops $hop_cases/good --signoff $hop_cases/signoff_tt
+expect hops_power_unfinished fail "has no SCRIPT FINISHED line" \
+  $hops --hops $hop_cases/good --signoff $hop_cases/signoff_unfinished
+
 if [ "$wrong" -gt 0 ]; then
   echo "measure self-test: $wrong cases went wrong"
   exit 1
