@@ -297,3 +297,34 @@ targets and hand-off.
        the top at two draws (runs ``lane-11-memory-pads`` and
        ``release-06-signoff``); ``make memory-pads-check``
 
+
+Findings of the released layouts
+--------------------------------
+
+This row came from measuring the layouts of release 1.2, not from a reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-20
+     - The chains were stitched by location before the clock tree existed, so
+       consecutive flops often hung on different leaves, and a QN-to-SI hop
+       with no logic needed delay to cover the uncommon clock path. Of the
+       top's 23,560 hold buffers in release 1.2, 16,098 drove a scan input
+       alone, and 3,187 of the lane's 5,514.
+     - medium
+     - The tree stage orders each chain again along the built tree before its
+       hold repair, keeping the chain's flops, ends, ports and synchronizer
+       pairs, and the top's stage margins were derived again from that
+       layout. Hold buffers fell to 2,676 (lane) and 9,908 (top), cell area
+       by 4.0% and 6.7%; the top's leakage rose by 13% with the larger
+       margins.
+     - ``make measure-hold-hops`` and ``make scan-shift`` (held to the chain
+       file, seen to fail on swapped flops); runs ``top-29-scan-reorder``
+       and ``release-07-signoff``

@@ -1,28 +1,28 @@
 name,figure,value
 crs_lane,bench_bytes_per_cycle,56
-crs_lane,cell_area_um2,5141.84
+crs_lane,cell_area_um2,4935.43
 crs_lane,core_area_um2,17602.4
 crs_lane,die_area_um2,17669.6
 crs_lane,excepted_endpoints,0
 crs_lane,exceptions,4
-crs_lane,hold_slack_ns,0.011911
+crs_lane,hold_slack_ns,0.01326
 crs_lane,period_ns,1
-crs_lane,power_mw,50.2427
-crs_lane,setup_slack_ns,0.09638
+crs_lane,power_mw,50.2332
+crs_lane,setup_slack_ns,0.081177
 crs_lane,synth_cells,26423
 crs_lane,timed_endpoints,29866
-crs_lane,wire_length_um,242275
+crs_lane,wire_length_um,244945
 crs_top,bench_bytes_per_cycle,56
-crs_top,cell_area_um2,14460.1
+crs_top,cell_area_um2,13484.8
 crs_top,core_area_um2,160401
 crs_top,die_area_um2,161007
 crs_top,excepted_endpoints,352
 crs_top,exceptions,17
-crs_top,hold_slack_ns,0.007544
+crs_top,hold_slack_ns,0.012322
 crs_top,max_delays_ns,1
 crs_top,period_ns,1
-crs_top,power_mw,371.42
-crs_top,setup_slack_ns,0.071337
-crs_top,synth_cells,49260
+crs_top,power_mw,371.143
+crs_top,setup_slack_ns,0.134254
+crs_top,synth_cells,49218
 crs_top,timed_endpoints,89883
-crs_top,wire_length_um,1.25572e+06
+crs_top,wire_length_um,1.32917e+06

@@ -110,7 +110,9 @@ Flat timing and skew of the reordered strip (``make flat-timing``, ``make skew``
 ``56acdb3`` and the top of ``ab6f25f``) passed in both modes and three corners, but with less
 room than the release: setup +70.8 ps at SS inside each lane's converter, and hold +2.7 ps at FF
 from ``rec_tdata[156]`` to ``u_framer.spare_data[156]`` (+11.9 ps in ``release-06-signoff``).
-Sign-off of the top alone reads that input's hold at +12.3 ps; the difference was not traced. The
+Sign-off of the top alone reads its worst hold at +12.3 ps, on a shift hop; the input's
+thinner flat figure comes from the port's clock reference, which the flat strip takes from the
+lanes' earlier registers (traced in ``runs/release-07-signoff.rst``). The
 core skew across the hierarchy is 70.3 ps at SS, 54.3 ps at TT and 45.3 ps at FF. Scan shift
 through all 33 chains and the four-state runs of both final netlists passed.
 
@@ -139,5 +141,6 @@ No release run has been made on these commits. The top's power with the lanes an
 second draw are open, and the
 layouts were built at 6 threads, where the release flow uses 8. The measurement script was seen
 to fail on a short or cut ``hops.csv``, a missing folder, a missing power table, a power log
-without its end line and another level's sign-off folder; those inputs are not kept as test
-cases.
+without its end line and another level's sign-off folder. Those inputs were not kept; commit
+``8d982e1`` later added small bad inputs of its own to ``make measure-selftest``
+(``tests/cases/measure/hold_hops``).
