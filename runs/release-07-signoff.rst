@@ -168,3 +168,8 @@ A test that would fail is a ring reset alone after an odd number of transfers wh
 write to a register that the strip changes afterwards, followed by a read of that register. The
 testbench is held as it stands for this release, so the test is not added and the survivor stays
 open. This reading of the RTL was not tried in simulation.
+
+``.ci/run`` from a clean clone of commit ``0bdd7af`` (the release commit and the documents of
+this run) with an empty HOME passed: 20 passed, 0 failed, 1,253 s on an otherwise idle machine.
+An earlier clone of ``26fc1ca`` passed the same 20 steps in 2,787 s while the top's ``--release``
+run and its second DRC draw shared the machine.

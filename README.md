@@ -60,7 +60,7 @@ on each release run's layouts and sign-off's power at SS on the workload:
 | Cell area | 5,141.8 um² | 4,935.4 um² | 14,460.1 um² | 13,484.8 um² |
 | Leakage | 1.250 mW | 1.249 mW | 1.150 mW | 1.299 mW |
 | Power of the level's own cells | 27.74 mW | 27.73 mW | 19.72 mW | 19.51 mW |
-| Power, the top with its lanes | 50.24 mW | 50.23 mW | 371.42 mW | 371.14 mW |
+| Power of the level, memories and the top's lanes included | 50.24 mW | 50.23 mW | 371.42 mW | 371.14 mW |
 
 The top's leakage rose with its larger placement margin, which made more cells
 SLVT; it is not recovered in this release.
