@@ -164,10 +164,24 @@ clears the core side of the ring crossing. After an odd number of transfers the 
 the cleared request toggle as a new request and runs the held request again, because the ring
 stop's held request is not reset. The strip testbench's ring resets do not show it, because a
 second run of the last read, or of a write of the same value, leaves every register as it was.
-A test that would fail is a ring reset alone after an odd number of transfers whose last was a
-write to a register that the strip changes afterwards, followed by a read of that register. The
-testbench is held as it stands for this release, so the test is not added and the survivor stays
-open. This reading of the RTL was not tried in simulation.
+A test that fails on it is a ring reset alone after an odd number of transfers whose last was a
+write to a register that the strip changes afterwards, followed by a read of that register.
+
+That test was tried on a scratch copy of the strip testbench, built in Verilator twice, from the
+unchanged RTL and with the mutant (the core side's ring reset held inactive outside scan mode).
+It runs the ``errors`` case's files in order, clears the strip's ``ERRORS`` after file 1
+(``RDW``, the 129th transfer since reset), lets file 2, which needs no set-up transfer, set
+``RDW`` again, pulses the ring reset alone and reads ``ERRORS``. The unchanged RTL passed, and the
+mutant failed, its replayed clear having removed the error:
+
+::
+
+  probe: file 2 set strip errors 2 again; ring reset alone after 129 transfers
+  BENCH FAIL ring_replay: probe: ERRORS after a ring reset alone: unit 0 register 00000103 reads 00000000, expected 00000002 (mask 00000007)
+
+The mutant build passed the testbench's own ``reset_ring`` run, as sign-off's draw found. The
+testbench is held as it stands for this release, so the test is not added to it, and the scratch
+copy is not kept; the survivor stays open until the testbench takes that test.
 
 ``.ci/run`` from a clean clone of commit ``0bdd7af`` (the release commit and the documents of
 this run) with an empty HOME passed: 20 passed, 0 failed, 1,253 s on an otherwise idle machine.
