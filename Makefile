@@ -376,7 +376,7 @@ skew:
 # straps in the flow's configurations; the bad input has one point moved, which must fail
 .PHONY: feeds-check feeds-check-bad
 feeds-check:
-	python3 $(PROJECT_DIR)/scripts/lane_feeds.py --check $(PROJECT_DIR)/signoff/crs_lane.toml
+	python3 $(PROJECT_DIR)/scripts/lane_feeds.py --check $(PROJECT_DIR)/signoff/settings/crs_lane.toml
 
 feeds-check-bad:
 	mkdir -p $(WORK)

@@ -106,7 +106,7 @@ um pitch with pads of about 16 um. The analyses assume the array of
 ``scripts/bumps.py``: three rows at y = 22.36, 72.36 and 122.36 um, VDD bumps at x =
 18.77 + 50k um and VSS bumps at x = 43.77 + 50k um (k = 0 to 21), 66 of each, and the
 feed points are 1.6 um squares along each M9 strap under a pad
-(``signoff/crs_top.toml``). Static drop is 3% of VDD per rail at SS, 0.5% inside the
+(``signoff/settings/crs_top.toml``). Static drop is 3% of VDD per rail at SS, 0.5% inside the
 lanes and 2.5% in the top mesh, and the two analyses meet at the stacks' landing areas on
 the lanes' straps:
 

@@ -412,7 +412,7 @@ its M5 straps, seven points a stack, and the lane's abstract gives each supply n
 only at those landing areas, 0.56 um tall over each crossing. Both come from one definition,
 ``scripts/lane_feeds.py``, which reads the top's M8 straps (``PDN_STRAPS``), the lanes' south edge
 in the strip (``LANE_ROW_Y``), the stacks' cut pitch and rows (``PDN_MACRO_CONNECTS``) and the
-lane's M5 straps. It writes the feed points of ``signoff/crs_lane.toml`` and cuts the abstract's
+lane's M5 straps. It writes the feed points of ``signoff/settings/crs_lane.toml`` and cuts the abstract's
 pins when the views are written; ``make feeds-check`` holds the configuration to it. The west
 copies are mirrored in x alone, so they take their stacks on the same rows. Each lane takes 414
 stacks on VDD and 391 on VSS, since the lowest VSS strap of the mesh lies below the lanes.
@@ -458,7 +458,7 @@ their stacks, reach the same drop only at about twice the straps and stacks (eve
 25 to 30% of the M6 tracks), by the router's static analysis on the first pass's floorplan.
 With M9 every 6.25 um per rail, every 16 um pad covers two or three straps of its rail wherever
 the array stands. Sign-off's feed points are 1.6 um squares along those straps, one every 1.6 um
-over the pad, written into ``signoff/crs_top.toml`` by ``scripts/bumps.py`` from the M9 entry of
+over the pad, written into ``signoff/settings/crs_top.toml`` by ``scripts/bumps.py`` from the M9 entry of
 ``PDN_STRAPS`` and the outline; it stops if a bump has no strap of its rail under its pad.
 
 Budgets
