@@ -442,3 +442,6 @@ unit-benches:
 
 rates:
 	scripts/rates.sh
+
+# the ECO of the lane
+include $(PROJECT_DIR)/eco/ubin_overflow/layout.mk

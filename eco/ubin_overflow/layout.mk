@@ -1,0 +1,85 @@
+# the change as an ECO on the routed lane of release 1.3, a flow variant of its own beside it
+ECO_DIR = $(PROJECT_DIR)/eco/ubin_overflow
+ECO_VARIANT = ubin_overflow
+ECO_LANE = $(BUILD)/crs_lane/results/asap7/crs_lane/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/crs_lane/config.mk \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)' \
+	FLOW_VARIANT=$(ECO_VARIANT) ECO_DIR=$(ECO_DIR)
+ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/$(1).tcl RUN_LOG_NAME_STEM=eco_$(2)
+ECO_SCRIPTS = $(ECO_DIR)/common.tcl
+
+# each step's wall time, for the run record
+ECO_TIMES = $(ECO_LANE)/eco_times.txt
+eco_timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(($$(date +%s) - start)) s" >> $(ECO_TIMES); exit $$status
+
+.PHONY: eco-edit eco-route eco-repair eco-final eco-views eco-layout
+
+# start: the routed lane of release 1.3, copied when its content changes
+$(ECO_LANE)/eco_0_start.odb: FORCE | $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(ECO_LANE)
+	cmp -s $(LANE_RESULTS)/6_final.odb $@ || cp $(LANE_RESULTS)/6_final.odb $@
+	cmp -s $(LANE_RESULTS)/6_final.sdc $(ECO_LANE)/eco_0_start.sdc || cp $(LANE_RESULTS)/6_final.sdc $(ECO_LANE)/eco_0_start.sdc
+
+# the gates of the change, in free sites beside their logic
+eco-edit: $(ECO_LANE)/eco_1_edit.odb
+
+$(ECO_LANE)/eco_1_edit.odb: $(ECO_LANE)/eco_0_start.odb $(ECO_DIR)/edit.tcl $(ECO_SCRIPTS)
+	rm -f $(ECO_TIMES)
+	$(call eco_timed,edit,$(call ECO_RUN,edit,1_edit))
+
+# global and detailed routes of the touched nets
+eco-route: $(ECO_LANE)/eco_2_route.odb
+
+$(ECO_LANE)/eco_2_route.odb: $(ECO_LANE)/eco_1_edit.odb $(ECO_DIR)/route.tcl $(ECO_SCRIPTS)
+	$(call eco_timed,route,$(call ECO_RUN,route,2_route) ECO_ROUTE_FROM=eco_1_edit ECO_ROUTE_TO=eco_2_route)
+
+# setup and hold repair of what the change made miss, by new and larger cells alone
+eco-repair: $(ECO_LANE)/5_route.odb
+
+$(ECO_LANE)/5_route.odb: $(ECO_LANE)/eco_2_route.odb $(ECO_DIR)/repair.tcl $(ECO_SCRIPTS)
+	$(call eco_timed,repair,$(call ECO_RUN,repair,3_repair))
+
+# extraction, final database and GDS, as the lane's own final stage
+eco-final: $(ECO_LANE)/6_final.gds
+
+$(ECO_LANE)/6_final.gds: $(ECO_LANE)/5_route.odb
+	$(call eco_timed,extraction,$(ECO_ORFS) do-finish)
+	$(call eco_timed,gds,$(ECO_ORFS) do-gds && python3 $(PROJECT_DIR)/scripts/gds_prefix_vias.py --prefix crs_lane_ $@)
+
+# abstract and timing views, one corner a session
+ECO_VIEW_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl ABSTRACT_SOURCE=6_final
+
+eco-views: $(ECO_LANE)/crs_lane.lef
+
+$(ECO_LANE)/crs_lane.lef: $(ECO_LANE)/6_final.gds $(PROJECT_DIR)/flow/scripts/write_views.tcl $(ABSTRACT_INPUTS_crs_lane)
+	echo 6_final > $(ECO_LANE)/views.stage
+	$(call eco_timed,views_fast,$(ECO_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast)
+	$(call eco_timed,views_typical,$(ECO_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical)
+	$(call eco_timed,views_slow,$(ECO_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow)
+	python3 $(PROJECT_DIR)/scripts/lane_feeds.py --cut-lef $@
+
+eco-layout: eco-views
+
+# the changed RTL synthesized as the lane was, for the equivalence of the changed layout
+ECO_SOURCE = $(BUILD)/eco/ubin_overflow/source
+ECO_SYNTH_DIR = $(BUILD)/eco/ubin_overflow/synth
+
+.PHONY: eco-synth
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth LEVEL=crs_lane SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_crs_lane))"
+
+# the strip of release 1.3 with the changed lanes: its own database as it was, and a GDS that
+# merges the changed lane
+ECO_TOP = $(BUILD)/crs_top/results/asap7/crs_top/$(ECO_VARIANT)
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/crs_top/config.mk \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(ECO_VARIANT) LANE=$(ECO_LANE)
+ECO_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.gds: $(ECO_LANE)/6_final.gds | $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(ECO_TOP) $(subst /results/,/logs/,$(ECO_TOP))
+	for file in $(ECO_TOP_FILES); do cmp -s $(TOP_RESULTS)/$$file $(ECO_TOP)/$$file || cp $(TOP_RESULTS)/$$file $(ECO_TOP)/$$file; done
+	$(call eco_timed,top_gds,$(ECO_TOP_ORFS) do-gds)
