@@ -287,7 +287,9 @@ record offset after the last field taken (0 at the record's start).
   ``occurs`` is 0 takes no occurrence, and its element fields write nothing.
 * A count above ``occurs`` sets ``ERRORS.ODO``, the group runs with ``n =
   occurs``, and every word of that group carries the error flag. A count field
-  whose own value failed a check counts as 0.
+  whose own value failed a check counts as 0, and so does a negative count. An
+  8-byte UBIN count whose top bit is set is such a failure (see `Conversion`_), so
+  its group takes no occurrence and the count's own word is null with the error flag.
 * A field that reaches past the record's end gives a null with the error flag,
   and sets ``ERRORS.BOUNDS``. ``end`` still moves past it.
 * A group inside a group, an ``odo`` group whose ``depending_on`` names no count
@@ -336,13 +338,17 @@ are packed with the first byte most significant and zero-extended.
   ZONED) and the others are digits. For a 10-byte field the first nibble must be
   0, which keeps it to 18 digits.
 * ZONED and PACKED values are the digits' integer times ``10^scale``.
-* SBIN is sign-extended and UBIN zero-extended. A UBIN of 8 bytes whose top bit
-  is set is kept as its bit pattern.
+* SBIN is sign-extended and UBIN zero-extended.
 
-A digit above 9, a zone other than F, a sign nibble below A, or a ZONED or
-PACKED value whose magnitude exceeds ``2^63 - 1`` is a check failure: the word is
-null with the error flag, and ``ERRORS.DIGIT``, ``ERRORS.SIGN`` or
-``ERRORS.OVERFLOW`` is set.
+A digit above 9, a zone other than F, a sign nibble below A, a ZONED or PACKED
+value whose magnitude exceeds ``2^63 - 1``, or an 8-byte UBIN whose top bit is set
+(a value above ``2^63 - 1``) is a check failure: the word is null with the error
+flag, and ``ERRORS.DIGIT``, ``ERRORS.SIGN`` or ``ERRORS.OVERFLOW`` is set. UBIN of
+1 to 7 bytes, SBIN and CHAR take every bit pattern.
+
+Release 1.3's lane RTL in ``rtl/`` keeps an 8-byte UBIN whose top bit is set as its
+bit pattern, which the column encoder reads as a negative number, and the change
+``eco/ubin_overflow``, applied to the routed lane as an ECO, gives the rule above.
 
 Columns and chunks
 ------------------
@@ -453,6 +459,11 @@ Address        Name      Type   Reset   Fields
 0x105          RECORDS   ro     0       Records walked since the core reset
 0x106          LANE_ID   ro     pin     [2:0] ``lane_id``
 =============  ========  =====  ======  ==========================================
+
+``ERRORS.OVERFLOW`` is set by a ZONED or PACKED magnitude above ``2^63 - 1`` and by
+an 8-byte UBIN whose top bit is set, in a value field or a count field alike (see
+`Conversion`_). Like every ERRORS bit it stays set until a core reset or a ring
+write with that bit at 1, and a write with the bit at 0 leaves it.
 
 A write to PROGRAM at an even address is held in the lane. The write at the next
 odd address stores the held bits and the new bits as one descriptor. A PROGRAM
