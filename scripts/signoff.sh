@@ -57,6 +57,18 @@ step measure-selftest make measure-selftest
 step memory-pads make memory-pads-check
 step memory-pads-bad-input make memory-pads-check-bad
 
+# the ECO of the lane on the routed lane above, and the strip with it
+step eco-bench make eco-bench
+step eco-layout make eco-layout eco-synth eco-top
+signoff_step eco-lane-signoff signoff/crs_lane_ubin_overflow.toml --record --out build/signoff/crs_lane_ubin_overflow
+signoff_step eco-top-signoff signoff/crs_top_ubin_overflow.toml --record --out build/signoff/crs_top_ubin_overflow
+step eco-equivalence-released make eco-equivalence-released
+step eco-measure make eco-measure
+step eco-rc-correlation make eco-rc-correlation
+step eco-flat-timing make eco-flat-timing
+step eco-scan-shift make eco-scan-shift
+step eco-four-state make eco-four-state
+
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

@@ -12,6 +12,7 @@ name = "crs_lane"
 lef = "build/crs_lane/results/asap7/crs_lane/ubin_overflow/crs_lane.lef"
 gds = "build/crs_lane/results/asap7/crs_lane/ubin_overflow/6_final.gds"
 lib = { slow = "build/crs_lane/results/asap7/crs_lane/ubin_overflow/crs_lane_slow.lib", typical = "build/crs_lane/results/asap7/crs_lane/ubin_overflow/crs_lane_typical.lib", fast = "build/crs_lane/results/asap7/crs_lane/ubin_overflow/crs_lane_fast.lib" }
+report = "build/signoff/crs_lane_ubin_overflow/report.json"
 
 # the strip of release 1.3 as it stands: the change stays inside the lane, so only the GDS that
 # merges the lanes is new

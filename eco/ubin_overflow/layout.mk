@@ -7,12 +7,25 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	FLOW_VARIANT=$(ECO_VARIANT) ECO_DIR=$(ECO_DIR)
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/$(1).tcl RUN_LOG_NAME_STEM=eco_$(2)
 ECO_SCRIPTS = $(ECO_DIR)/common.tcl
+ECO_VIEW_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl ABSTRACT_SOURCE=6_final
+
+# synthesis of the changed RTL (the copy of source.mk) as the lane's, for the equivalence
+ECO_SYNTH_DIR = $(BUILD)/eco/ubin_overflow/synth
+
+# the strip of release 1.3 with the changed lanes
+ECO_TOP = $(BUILD)/crs_top/results/asap7/crs_top/$(ECO_VARIANT)
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/crs_top/config.mk \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(ECO_VARIANT) LANE=$(ECO_LANE)
+ECO_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 
 # each step's wall time, for the run record
 ECO_TIMES = $(ECO_LANE)/eco_times.txt
 eco_timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(($$(date +%s) - start)) s" >> $(ECO_TIMES); exit $$status
 
-.PHONY: eco-edit eco-route eco-repair eco-final eco-views eco-layout
+.PHONY: eco-edit eco-route eco-repair eco-final eco-views eco-layout eco-equivalence-released
+
+# the measurements' own make reads the level's targets at the ECO's folders, and leaves these out
+ifndef ECO_MEASURING
 
 # start: the routed lane of release 1.3, copied when its content changes
 $(ECO_LANE)/eco_0_start.odb: FORCE | $(LANE_RESULTS)/6_final.gds
@@ -46,9 +59,8 @@ $(ECO_LANE)/6_final.gds: $(ECO_LANE)/5_route.odb
 	$(call eco_timed,extraction,$(ECO_ORFS) do-finish)
 	$(call eco_timed,gds,$(ECO_ORFS) do-gds && python3 $(PROJECT_DIR)/scripts/gds_prefix_vias.py --prefix crs_lane_ $@)
 
-# abstract and timing views, one corner a session
-ECO_VIEW_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl ABSTRACT_SOURCE=6_final
 
+# abstract and timing views, one corner a session
 eco-views: $(ECO_LANE)/crs_lane.lef
 
 $(ECO_LANE)/crs_lane.lef: $(ECO_LANE)/6_final.gds $(PROJECT_DIR)/flow/scripts/write_views.tcl $(ABSTRACT_INPUTS_crs_lane)
@@ -60,22 +72,24 @@ $(ECO_LANE)/crs_lane.lef: $(ECO_LANE)/6_final.gds $(PROJECT_DIR)/flow/scripts/wr
 
 eco-layout: eco-views
 
-# the changed RTL synthesized as the lane was, for the equivalence of the changed layout
-ECO_SOURCE = $(BUILD)/eco/ubin_overflow/source
-ECO_SYNTH_DIR = $(BUILD)/eco/ubin_overflow/synth
+# the changed layout against release 1.3's netlist, where sign-off's equivalence must fail on the
+# overflow test's enable alone
+ECO_RELEASED_DIR = $(BUILD)/eco/ubin_overflow/equivalence_released
 
+eco-equivalence-released:
+	mkdir -p $(dir $(ECO_RELEASED_DIR))
+	signoff run $(PROJECT_DIR)/signoff/crs_lane_ubin_overflow.toml --only equiv -j 4 \
+	-D synth=build/crs_lane/synth/crs_lane.v --out $(ECO_RELEASED_DIR) | tee $(ECO_RELEASED_DIR).log; true
+	grep -q "^FAIL  equiv" $(ECO_RELEASED_DIR).log
+	grep -q "fail registers: 1 of .* differ from the synthesised netlist: u_decimal_converter.flags_pipe\[0\]\[2\]$$" $(ECO_RELEASED_DIR).log
+
+# synthesis of the changed RTL
 .PHONY: eco-synth
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth LEVEL=crs_lane SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_crs_lane))"
 
-# the strip of release 1.3 with the changed lanes: its own database as it was, and a GDS that
-# merges the changed lane
-ECO_TOP = $(BUILD)/crs_top/results/asap7/crs_top/$(ECO_VARIANT)
-ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/crs_top/config.mk \
-	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(ECO_VARIANT) LANE=$(ECO_LANE)
-ECO_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
-
+# the strip: its own database as it was, and a GDS that merges the changed lane
 .PHONY: eco-top
 eco-top: $(ECO_TOP)/6_final.gds
 
@@ -83,3 +97,45 @@ $(ECO_TOP)/6_final.gds: $(ECO_LANE)/6_final.gds | $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(ECO_TOP) $(subst /results/,/logs/,$(ECO_TOP))
 	for file in $(ECO_TOP_FILES); do cmp -s $(TOP_RESULTS)/$$file $(ECO_TOP)/$$file || cp $(TOP_RESULTS)/$$file $(ECO_TOP)/$$file; done
 	$(call eco_timed,top_gds,$(ECO_TOP_ORFS) do-gds)
+
+endif
+
+# the project's own measurements and simulations of the changed lane and of the strip with it
+ECO_MEASURE_DIR = $(BUILD)/eco/ubin_overflow/measure
+ECO_FLOW_LANE_LOGS = $(BUILD)/crs_lane/logs/asap7/crs_lane/flow
+ECO_FLOW_LANE_REPORTS = $(BUILD)/crs_lane/reports/asap7/crs_lane/flow
+ECO_AT_crs_lane = LEVEL=crs_lane RESULTS=$(ECO_LANE) LANE_RESULTS=$(ECO_LANE) MEASURE_DIR=$(ECO_MEASURE_DIR)/crs_lane \
+	SCAN_SHIFT_DIR=$(ECO_MEASURE_DIR)/crs_lane/scan_shift FOUR_STATE_DIR=$(ECO_MEASURE_DIR)/crs_lane/four_state
+# the scan chains are release 1.3's, so the chain files and stitch logs are the lane's own
+ECO_AT_crs_top = LEVEL=crs_top RESULTS=$(ECO_TOP) TOP_RESULTS=$(ECO_TOP) LANE_RESULTS=$(ECO_LANE) \
+	MEASURE_DIR=$(ECO_MEASURE_DIR)/crs_top SCAN_SHIFT_DIR=$(ECO_MEASURE_DIR)/crs_top/scan_shift \
+	FOUR_STATE_DIR=$(ECO_MEASURE_DIR)/crs_top/four_state FLAT_DIR=$(ECO_MEASURE_DIR)/flat \
+	LANE_STITCH_LOG_crs_top="--lane-stitch-log $(ECO_FLOW_LANE_LOGS)/3_3_place_gp.log --lane-chains $(ECO_FLOW_LANE_REPORTS)/scan_chains.txt"
+ECO_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile ECO_MEASURING=1
+
+.PHONY: eco-measure eco-rc-correlation eco-flat-timing eco-scan-shift eco-four-state
+eco-measure:
+	$(ECO_MAKE) -k measure-utilization measure-slvt-share $(ECO_AT_crs_lane)
+	$(ECO_MAKE) -k measure-channels measure-slvt-share $(ECO_AT_crs_top)
+
+# the change's global routes are those of its routing stage
+eco-rc-correlation:
+	$(ECO_MAKE) rc-correlation $(ECO_AT_crs_lane) NET_CAPS_STAGE=eco_2_route
+
+eco-flat-timing:
+	$(ECO_MAKE) flat-timing $(ECO_AT_crs_top)
+	$(ECO_MAKE) skew $(ECO_AT_crs_top)
+
+eco-scan-shift:
+	$(ECO_MAKE) scan-shift $(ECO_AT_crs_lane)
+	$(ECO_MAKE) scan-shift $(ECO_AT_crs_top)
+
+eco-four-state:
+	$(ECO_MAKE) four-state-final $(ECO_AT_crs_lane)
+	$(ECO_MAKE) four-state-final $(ECO_AT_crs_top)
+
+# the change's cells and their routed nets in the lane
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_LANE)/6_final.def IMAGE_FILE=$(ECO_LANE)/eco_routed.png \
+	IMAGE_AREA="78 4 106 36" LEF_FILES="$(TECH_LEF_FILES)" openroad -no_init -exit $(ECO_DIR)/picture.tcl
