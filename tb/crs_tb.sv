@@ -141,6 +141,7 @@ module crs_tb;
 
   string test_name;
   string case_dir;
+  bit cases_given = 1'b0;
   real period_ns = 1.0;
   int errors = 0;
   bit hung = 1'b0;
@@ -1323,19 +1324,85 @@ module crs_tb;
     send_queue();
   endtask
 
+  // the first of two files in a row with the same set-up whose strip errors share a bit
+  function automatic int replay_pair();
+    for (int f = 0; f + 1 < int'(head[0]); f++) begin
+      int next = f + 1;
+      bit same = file_field(next, F_MODE) == file_field(f, F_MODE)
+                 && file_field(next, F_PROG) == file_field(f, F_PROG)
+                 && file_field(next, F_FIELDS) == file_field(f, F_FIELDS)
+                 && file_field(next, F_COLUMNS) == file_field(f, F_COLUMNS)
+                 && (file_field(f, F_MODE) == 1 || file_field(next, F_RECLEN) == file_field(f, F_RECLEN));
+      bit whole = file_field(f, F_PAUSE) == -1 && file_field(next, F_PAUSE) == -1
+                  && file_field(f, F_FLAGS) == 0 && file_field(next, F_FLAGS) == 0;
+      if (same && whole && (file_field(f, F_STRIP_ERRORS) & file_field(next, F_STRIP_ERRORS)) != 0)
+        return f;
+    end
+    return -1;
+  endfunction
+
+  // A ring reset alone must not run the core's last request again. That request clears strip
+  // ERRORS, which the next file sets again, and it is made an odd transfer since the reset,
+  // because after an even count the crossing's core side is in its reset state anyway, and the
+  // test would pass whether or not the ring reset reached it.
+  task automatic ring_reset_replay(int file, int lanes);
+    int cleared = file_field(file - 1, F_STRIP_ERRORS);
+    int completed;
+    int transfers;
+    string what;
+
+    ring_parity(0);
+    reg_write(0, R_ERRORS, cleared, ST_DONE, "ring replay: clear strip ERRORS again");
+    completed = ring_completed;
+
+    // the file needs no set-up, so no transfer follows the clear
+    setup_file(file);
+    expect_file(file);
+    input_start(file);
+    wait_file(file, "ring replay");
+    transfers = ring_completed - ring_mark;
+    if (ring_completed != completed || tx_message.size() != 0)
+      fail($sformatf("ring replay: %0d transfers completed and %0d queued after the ERRORS clear",
+                     ring_completed - completed, tx_message.size()));
+    if (transfers % 2 != 1)
+      fail($sformatf("ring replay: the ring reset follows %0d transfers since the last reset, an even count",
+                     transfers));
+    what = $sformatf("ring reset alone after %0d transfers, the last a clear of strip ERRORS %0d",
+                     transfers, cleared);
+    $display("%s; file %0d set strip ERRORS %0d", what, file, file_field(file, F_STRIP_ERRORS));
+
+    pulse_reset(1'b0, 1'b1);
+    repeat (8) @(posedge ring_clk);
+    reg_expect(0, R_ERRORS, file_field(file, F_STRIP_ERRORS), 32'h7, {what, ": strip ERRORS"});
+    check_registers(file, $sformatf("%s file %0d", test_name, file), lanes);
+  endtask
+
   // tests
 
   task automatic test_files(int first = 0);
     int files = int'(head[0]);
+    int replay = test_name == "errors" ? replay_pair() : -1;
+    if (test_name == "errors" && replay < 0) begin
+      if (cases_given)
+        $display("ring replay not run: no two files in a row of %s share their set-up and a strip error",
+                 case_dir);
+      else
+        fail("ring replay: no two files in a row share their set-up and a strip error");
+    end
+
     // lane registers are sticky, so most tests read them once at the end
     for (int f = first; f < files; f++) begin
+      int lanes = last_part(f) == files - 1 ? 1 : test_name == "errors" ? 2 : 0;
       if (hung) begin
         fail($sformatf("files %0d to %0d skipped: the strip hung on an earlier file", f, files - 1));
         break;
       end
       if ((file_field(f, F_FLAGS) & FLAG_CONTINUES) != 0)
         continue;
-      run_file(f, test_name, last_part(f) == files - 1 ? 1 : test_name == "errors" ? 2 : 0);
+      if (replay >= 0 && f == replay + 1)
+        ring_reset_replay(f, lanes);
+      else
+        run_file(f, test_name, lanes);
     end
   endtask
 
@@ -1781,8 +1848,10 @@ module crs_tb;
       case_dir = "tests/cases/reset_core";
     else
       case_dir = {"tests/cases/", test_name};
-    if ($value$plusargs("cases=%s", case_dir))
+    if ($value$plusargs("cases=%s", case_dir)) begin
       $display("case data from %s", case_dir);
+      cases_given = 1'b1;
+    end
     $readmemh({case_dir, "/head.hex"}, head);
     $readmemh({case_dir, "/prog.hex"}, prog_list);
     $readmemh({case_dir, "/pool.hex"}, pool);
