@@ -31,8 +31,8 @@ Results
 -------
 
 The bench was built in Verilator from the unchanged RTL of commit ``33b6fd1`` before and after the
-change (``scripts/run_bench.sh`` with ``BENCH_BUILD`` set to ``build/helperA/bench_before`` and
-``build/helperA/bench``). All 14 runs passed in both builds. The test adds 2 ring transfers and
+change (``scripts/run_bench.sh``, builds ``bench_before`` and ``bench``). All 14 runs passed in
+both builds. The test adds 2 ring transfers and
 420 core cycles to the ``errors`` run. Run times varied with the load of a shared machine, 26.6
 and 36.1 s for the sum of the runs in two passes of the changed bench against 27.5 s before.
 
