@@ -139,3 +139,8 @@ eco-four-state:
 eco-picture:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_LANE)/6_final.def IMAGE_FILE=$(ECO_LANE)/eco_routed.png \
 	IMAGE_AREA="78 4 106 36" LEF_FILES="$(TECH_LEF_FILES)" openroad -no_init -exit $(ECO_DIR)/picture.tcl
+
+# the ECO's steps of make signoff alone
+.PHONY: signoff-eco
+signoff-eco:
+	scripts/signoff.sh eco
