@@ -445,3 +445,4 @@ rates:
 
 # the ECO of the lane
 include $(PROJECT_DIR)/eco/ubin_overflow/layout.mk
+include $(PROJECT_DIR)/eco/ubin_overflow/source.mk
