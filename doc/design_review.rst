@@ -328,3 +328,52 @@ This row came from measuring the layouts of release 1.2, not from a reading of t
      - ``make measure-hold-hops`` and ``make scan-shift`` (held to the chain
        file, seen to fail on swapped flops); runs ``top-29-scan-reorder``
        and ``release-07-signoff``
+
+
+Findings of the change after release 1.3
+----------------------------------------
+
+These rows came from the change request for 8-byte UBIN values and from a surviving mutant of
+release 1.3's sign-off, not from a reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-21
+     - An 8-byte UBIN field holding ``80 00 00 00 00 00 00 00`` (2^63) was kept
+       as its bit pattern, and the column encoder, which takes every value but
+       CHAR as a signed 64-bit integer, read it as -2^63. Such a field as an
+       occurs-depending-on count counted as 0 as a negative count, while its
+       own word carried the negative value with no error.
+     - medium
+     - An 8-byte UBIN whose top bit is set is an overflow, as a ZONED or
+       PACKED magnitude above 2^63 - 1 is: the word is null with the error
+       flag and sets ``ERRORS.OVERFLOW``, and as a count it counts as 0. The
+       converter's overflow test of bit 63 of its sum is enabled for an
+       8-byte UBIN that is not null, by four gates added to the routed lane
+       as an ECO (``eco/ubin_overflow``).
+     - ``make eco-bench`` and ``make eco-bench-released`` (the changed
+       cases pass on the change and fail on release 1.3's RTL); sign-off's
+       ``equiv`` of the changed layout against the changed RTL, and against
+       release 1.3's netlist, where it fails on the overflow enable alone;
+       run ``eco-01-ubin-overflow``
+   * - DR-22
+     - With the core side's synchronized ring reset held inactive
+       (``u_ring_master.u_ring_reset_core.settled`` stuck at 1), a ring reset
+       alone after an odd number of transfers ran the held request again. The
+       testbench's ring resets did not show it, because a second run of a read,
+       or of a write of the same value, changes no register, so sign-off's
+       mutant check of release 1.3 left the mutant as a survivor.
+     - medium (testbench)
+     - The ``errors`` run clears ``ERRORS.RDW`` as the last of an odd number
+       of transfers, lets the next file set it again, pulses the ring reset
+       alone for its minimum length and reads ``ERRORS``, which must still hold
+       ``RDW``. The RTL does not change.
+     - ``errors``; sign-off's mutant check at both levels (run
+       ``tb-01-ring-replay``)

@@ -29,6 +29,23 @@ reason in its commit: the reset synchronizers' scan bypass as kept cells
 (`59ddaed`, from sign-off's crossing report) and the lane's converter built
 without its unreachable program check (`88e987c`, from a surviving mutant).
 
+After release 1.3 the rule for 8-byte UBIN fields changed: one whose top bit is
+set is now an overflow (`doc/interface.rst`, Conversion). The change is made as
+an ECO on release 1.3's routed lane, so both designs build from one checkout:
+
+| Layout | RTL | Built by | Sign-off configuration |
+|---|---|---|---|
+| `crs_lane`, release 1.3 | `rtl/` | `make final views LEVEL=crs_lane` | `signoff/crs_lane.toml` |
+| `crs_top`, release 1.3 | `rtl/` | `make final LEVEL=crs_top` | `signoff/crs_top.toml` |
+| `crs_lane` with the ECO | `rtl/` with `eco/ubin_overflow/change.patch` | `make eco-layout`, four gates added to the routed lane of release 1.3 | `signoff/crs_lane_ubin_overflow.toml` |
+| `crs_top` with the ECO's lanes | as above for the lanes | `make eco-top`, release 1.3's strip with a GDS that merges the changed lane | `signoff/crs_top_ubin_overflow.toml` |
+
+The patch holds the change's RTL, model, generator, cases and testbench checks,
+and `make eco-source` applies it to a copy in `build/eco/ubin_overflow/source/`.
+The ECO's scripts find their registers and nets by name, put the new cells in
+free sites beside their logic and route only their nets
+(`runs/eco-01-ubin-overflow.rst`).
+
 ## Targets and results
 
 Figures are from the release run of commit `8d982e1` (`runs/release-07-signoff.rst`),
@@ -76,7 +93,12 @@ and placement repairs hold at the tree's FF latencies
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: unit benches, sign-off's function checks and coverage at both levels, the lane flow through global placement with its checks and equivalence, sign-off's early checks, and the self-tests of the project's own scripts |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the project's measurements and simulations |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the project's measurements and simulations, then the ECO's steps on those layouts |
+| `make signoff-eco` | The ECO's steps of `make signoff` alone, on the layouts that an earlier run left |
+| `make eco-source`, `make eco-bench`, `make eco-bench-released` | The changed copy of the sources, its testbench runs, and the same runs on release 1.3's RTL, which must fail on the changed 8-byte UBIN words |
+| `make eco-layout`, `make eco-synth`, `make eco-top` | The ECO on the routed lane (edit, route, repair, final stage, GDS, views, a make target each), the changed RTL synthesized, and the strip's GDS with the changed lane |
+| `make eco-equivalence-released` | Sign-off's equivalence of the changed lane against release 1.3's netlist, which must fail on the overflow enable alone |
+| `make eco-measure`, `make eco-rc-correlation`, `make eco-flat-timing`, `make eco-scan-shift`, `make eco-four-state` | The project's measurements and simulations on the changed lane and the strip with it |
 | `make final LEVEL=crs_lane` | Synthesis to GDS of a level (`crs_lane`, `crs_top`); `place`, `cts`, `grt`, `route` stop earlier |
 | `make views LEVEL=crs_lane` | The partition's abstract and its Liberty views, one corner a session |
 | `make measure LEVEL=...` | Utilization, channels, SLVT share and stage slack against routed |
@@ -118,7 +140,8 @@ for their versions and the step each one runs).
 | `constraints/` | SDC by level and mode |
 | `flow/` | Per-level flow configuration, hook scripts and the technology set-up generator |
 | `tools/` | Everything specific to the team's tools |
-| `signoff/` | Sign-off configurations, locked limits and pending items |
+| `signoff/` | Sign-off configurations, locked limits, the settings that both configurations of a level share (`settings/`) and pending items |
+| `eco/` | The ECO after release 1.3: its patch of the sources, its layout scripts and make rules |
 | `designs/` | Design descriptions read by sign-off |
 | `runs/` | Run table, run records and layout pictures |
 | `scripts/` | CI, bench, rate and floorplan-check scripts |
