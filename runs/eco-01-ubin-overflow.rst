@@ -105,7 +105,14 @@ which passes only on this failure) fails on the overflow enable alone::
 The strip's configuration ``signoff/crs_top_ubin_overflow.toml`` names release 1.3's own DEF, the
 same file, with the changed lane's views and GDS and a GDS of the strip that merges it. A
 ``[frozen]`` table against that DEF stopped with ``frozen.start is the final layout itself``,
-since the strip's database is the start, so the configuration has none.
+since the strip's database is the start, so the configuration has none. In this build only the
+strip's checks that the change can move were run (``--only lock,design,frozen,levels,macros,slack``);
+its whole run is part of the release run::
+
+  PASS  slack        39 of 39 items passed, 323 s
+  PASS  macros       7 of 7 items passed, 333 s
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: period_ns=1 setup_slack_ns=0.13425 hold_slack_ns=0.012322
 
 Before and after
 ----------------
