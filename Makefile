@@ -155,21 +155,26 @@ handoff:
 	$(MAKE) --no-print-directory handoff-level LEVEL=crs_lane
 	$(MAKE) --no-print-directory handoff-level LEVEL=crs_top
 
+# the views of level $(1) in folder $(2), copied to folder $(3)
+define copy_handoff
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(2)/6_final.gds $(3)/$(1).gds
+	cp $(2)/$(1).lef $(3)/$(1).lef
+	$(foreach pair,$(HANDOFF_CORNERS),cp $(2)/$(1)_$(firstword $(subst :, ,$(pair))).lib \
+	  $(3)/$(1)_$(lastword $(subst :, ,$(pair))).lib;)
+	cp $(2)/6_final.v $(3)/$(1).v
+	cp $(2)/6_final.spef $(3)/$(1).spef
+	cp $(PROJECT_DIR)/constraints/$(1).sdc $(3)/$(1)_func.sdc
+	cp $(PROJECT_DIR)/constraints/$(1)_shift.sdc $(3)/$(1)_shift.sdc
+	cd $(3) && sha256sum * > SHA256SUMS
+	ls -l $(3)
+endef
+
 handoff-level: $(RESULTS)/6_final.gds
 	if [ "$$(cat $(RESULTS)/views.stage 2>/dev/null)" != 6_final ]; then rm -f $(RESULTS)/$(LEVEL).lef; fi
 	$(MAKE) --no-print-directory views LEVEL=$(LEVEL) VIEW_STAGE=6_final
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
-	cp $(RESULTS)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
-	$(foreach pair,$(HANDOFF_CORNERS),cp $(RESULTS)/$(LEVEL)_$(firstword $(subst :, ,$(pair))).lib \
-	  $(HANDOFF_DIR)/$(LEVEL)_$(lastword $(subst :, ,$(pair))).lib;)
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(LEVEL).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(LEVEL).spef
-	cp $(PROJECT_DIR)/constraints/$(LEVEL).sdc $(HANDOFF_DIR)/$(LEVEL)_func.sdc
-	cp $(PROJECT_DIR)/constraints/$(LEVEL)_shift.sdc $(HANDOFF_DIR)/$(LEVEL)_shift.sdc
-	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
-	ls -l $(HANDOFF_DIR)
+	$(call copy_handoff,$(LEVEL),$(RESULTS),$(HANDOFF_DIR))
 
 
 # equivalence of the last netlist of placement against the source

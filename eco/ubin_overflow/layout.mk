@@ -144,3 +144,16 @@ eco-picture:
 .PHONY: signoff-eco
 signoff-eco:
 	scripts/signoff.sh eco
+
+# hand-off views of the changed lane and of the strip with it; the strip's timing views are
+# written again, since they read the changed lane's
+ECO_HANDOFF = $(BUILD)/eco/ubin_overflow/handoff
+ECO_TOP_VIEW_RUN = $(ECO_TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl ABSTRACT_SOURCE=6_final
+
+.PHONY: eco-handoff
+eco-handoff: eco-layout eco-top
+	$(ECO_TOP_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(ECO_TOP_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+	$(ECO_TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(call copy_handoff,crs_lane,$(ECO_LANE),$(ECO_HANDOFF)/crs_lane)
+	$(call copy_handoff,crs_top,$(ECO_TOP),$(ECO_HANDOFF)/crs_top)

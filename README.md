@@ -97,6 +97,7 @@ and placement repairs hold at the tree's FF latencies
 | `make signoff-eco` | The ECO's steps of `make signoff` alone, on the layouts that an earlier run left |
 | `make eco-source`, `make eco-bench`, `make eco-bench-released` | The changed copy of the sources, its testbench runs, and the same runs on release 1.3's RTL, which must fail on the changed 8-byte UBIN words |
 | `make eco-layout`, `make eco-synth`, `make eco-top` | The ECO on the routed lane (edit, route, repair, final stage, GDS, views, a make target each), the changed RTL synthesized, and the strip's GDS with the changed lane |
+| `make eco-handoff` | Hand-off views of the changed lane and of the strip with it in `build/eco/ubin_overflow/handoff`, as `make handoff` writes them |
 | `make eco-equivalence-released` | Sign-off's equivalence of the changed lane against release 1.3's netlist, which must fail on the overflow enable alone |
 | `make eco-measure`, `make eco-rc-correlation`, `make eco-flat-timing`, `make eco-scan-shift`, `make eco-four-state` | The project's measurements and simulations on the changed lane and the strip with it |
 | `make final LEVEL=crs_lane` | Synthesis to GDS of a level (`crs_lane`, `crs_top`); `place`, `cts`, `grt`, `route` stop earlier |
