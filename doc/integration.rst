@@ -33,6 +33,14 @@ driving cells, so the fast view carries the fast corner's delays. The kit has on
 of extraction rules, so one SPEF serves the three corners. Paths through the SRAMs rest
 on their typical-only views, so the timing of those paths is an estimate at SS and FF.
 
+The design with the 8-byte UBIN change (:doc:`interface`, "Conversion") differs from
+release 1.3 inside the lane alone: four cells and the routes of their 14 nets. ``make
+eco-handoff`` writes its views, in the same files, to
+``build/eco/ubin_overflow/handoff/crs_lane`` and ``.../crs_top``. The strip's DEF,
+netlist, extraction, pins and outline are those of release 1.3, and so is the lane's
+abstract. The GDS of both levels and the Liberty views, which take the lane's new
+extraction, are new.
+
 Outline and pins
 ----------------
 
