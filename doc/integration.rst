@@ -36,10 +36,10 @@ on their typical-only views, so the timing of those paths is an estimate at SS a
 The design with the 8-byte UBIN change (:doc:`interface`, "Conversion") differs from
 release 1.3 inside the lane alone: four cells and the routes of their 14 nets. ``make
 eco-handoff`` writes its views, in the same files, to
-``build/eco/ubin_overflow/handoff/crs_lane`` and ``.../crs_top``. The strip's DEF,
-netlist, extraction, pins and outline are those of release 1.3, and so is the lane's
-abstract. The GDS of both levels and the Liberty views, which take the lane's new
-extraction, are new.
+``build/eco/ubin_overflow/handoff/crs_lane`` and ``.../crs_top``. The strip's netlist,
+extraction and abstract are those of release 1.3, and so is the lane's abstract. The
+lane's netlist, extraction, GDS and Liberty views are new, and so are the strip's GDS,
+which merges the changed lane, and its Liberty views, which read the lane's.
 
 Outline and pins
 ----------------
