@@ -105,3 +105,7 @@ top-29-scan-reorder,ab6f25f,crs_top,6_final,134.3,0.0,12.3,n/a,n/a,13484.8,49218
 release-07-signoff,8d982e1,crs_lane,signoff,81.2,0.0,13.3,n/a,0,4935.4,26423
 release-07-signoff,8d982e1,crs_top,signoff,134.3,0.0,12.3,n/a,0,13484.8,49218
 eco-01-ubin-overflow,79fc384,crs_lane,signoff,81.3,0.0,13.3,n/a,0,4936.0,26427
+release-08-signoff,71bf083,crs_lane,signoff,81.2,0.0,13.3,n/a,0,4935.4,26423
+release-08-signoff,71bf083,crs_top,signoff,134.3,0.0,12.3,n/a,0,13484.8,49218
+release-08-signoff,7e81727,crs_lane,eco_signoff,81.3,0.0,13.3,n/a,0,4936.0,26427
+release-08-signoff,7e81727,crs_top,eco_signoff,134.3,0.0,12.3,n/a,0,13484.8,49218

@@ -11,16 +11,19 @@ field walker, extractor, decimal converter and column writer around seven SRAMs.
 
 ![Routed strip](runs/top_routed.png)
 
-Release 1.3 is commit `8d982e1` (run `runs/release-07-signoff.rst`). `make
-signoff` on a clean checkout, with the locked files beside it, gave SIGNOFF PASS at
-`crs_lane` and at `crs_top`, and both also passed `signoff run --release`. The
-release orders each scan chain along the built clock tree before the tree stage's
-hold repair, which removes about half of the hold buffers
-(`runs/top-29-scan-reorder.rst`), and derives the top's stage margins again, so its
-stage slack meets the target. One of the project's own targets is still missed and
+Release 1.4 is commit `7e81727` (run `runs/release-08-signoff.rst`). It is release
+1.3 with one functional change, made as an ECO on release 1.3's routed lane: an
+8-byte UBIN whose top bit is set is now an overflow. A clean clone, with the locked
+files beside it, rebuilt release 1.3 with SIGNOFF PASS at `crs_lane` and `crs_top`
+and the same figures as its own release run, then applied the ECO: SIGNOFF PASS at
+`crs_lane` and at `crs_top` with the changed lane, and both also passed `signoff run
+--release`. The changed lane is proved equal to the changed RTL, and the testbench
+now catches the mutant of the ring reset synchronizer that release 1.3 left
+(`runs/tb-01-ring-replay.rst`). One of the project's own targets is still missed and
 stands in `signoff/pending`: the long-net correlation at both levels. Since that
-script of `make signoff` fails, the design is **not signed off**. Release 1.2 was
-commit `3ff73aa` (`runs/release-06-signoff.rst`), release 1.1 commit `fc77705`
+script of `make signoff` fails, the design is **not signed off**. Release 1.3 was
+commit `8d982e1` (`runs/release-07-signoff.rst`), release 1.2 commit `3ff73aa`
+(`runs/release-06-signoff.rst`), release 1.1 commit `fc77705`
 (`runs/release-05-signoff.rst`) and release 1.0 commit `bee1b96`
 (`runs/release-02-signoff.rst`).
 
@@ -48,13 +51,15 @@ free sites beside their logic and route only their nets
 
 ## Targets and results
 
-Figures are from the release run of commit `8d982e1` (`runs/release-07-signoff.rst`),
-at SS with the extracted parasitics unless stated. Paths that touch the SRAMs,
-and the power and drop, rest on the SRAMs' typical-only views and are estimates.
+Figures are from the release run of release 1.4 (`runs/release-08-signoff.rst`), the
+design with the ECO, at SS with the extracted parasitics unless stated. The stage
+slack is that of release 1.3's full layout, on which the ECO adds no stage. Paths
+that touch the SRAMs, and the power and drop, rest on the SRAMs' typical-only views
+and are estimates.
 
 | Target | Limit | crs_lane | crs_top | State |
 |---|---|---|---|---|
-| Core clock 1.0 GHz, setup at SS | 0 ps | +81.2 ps | +134.3 ps | met |
+| Core clock 1.0 GHz, setup at SS | 0 ps | +81.3 ps | +134.3 ps | met |
 | Hold (FF) | 0 ps | +13.3 ps | +12.3 ps | met |
 | Core skew through the hierarchy | 100 ps | | 70.3 ps (flat, SS) | met |
 | Static IR drop, per rail | 0.5% partition, 2.5% top | 0.35% / 0.45%, fed at the strip's stacks | 0.52% / 0.51% | met |
@@ -62,25 +67,28 @@ and the power and drop, rest on the SRAMs' typical-only views and are estimates.
 | Long nets within 20% of extraction | 95% | 89.05% | 85.85% | pending |
 | Layer medians within 10% of extraction | 10% | worst -3.6% | worst 4.9% | met |
 | SLVT share | 25% | 4.59% | 4.70% | met |
-| Partition utilization, top channels | 52%, 12 um | 49.08% | 11.904 um | met |
+| Partition utilization, top channels | 52%, 12 um | 49.09% | 11.904 um | met |
 | Top placement independent of the seed | 3 seeds within 20 ps | | 0.2 ps (`runs/top-28-hold-latency.rst`) | met |
 | Sign-off | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | met |
 
-Area and power of release 1.3 against release 1.2, from `make measure-hold-hops`
-on each release run's layouts and sign-off's power at SS on the workload:
+Release 1.3 against release 1.4, from the same run (release 1.3's figures equal
+those of its own release run):
 
-| Figure | Lane, 1.2 | Lane, 1.3 | Top, 1.2 | Top, 1.3 |
+| Figure | Lane, 1.3 | Lane, 1.4 | Top, 1.3 | Top, 1.4 |
 |---|---|---|---|---|
-| Hold buffers | 5,514 | 2,676 | 23,560 | 9,908 |
-| Hold buffers driving a scan input alone | 3,187 | 342 | 16,098 | 2,950 |
-| Hold buffer area | 433.4 um² | 221.7 um² | 1,806.1 um² | 789.9 um² |
-| Cell area | 5,141.8 um² | 4,935.4 um² | 14,460.1 um² | 13,484.8 um² |
-| Leakage | 1.250 mW | 1.249 mW | 1.150 mW | 1.299 mW |
-| Power of the level's own cells | 27.74 mW | 27.73 mW | 19.72 mW | 19.51 mW |
-| Power of the level, memories and the top's lanes included | 50.24 mW | 50.23 mW | 371.42 mW | 371.14 mW |
+| Cells added, resized, removed, moved by the ECO | | 4, 0, 0, 0 | | none |
+| Nets rerouted by the ECO | | 14 | | none |
+| Setup at SS | +81.2 ps | +81.3 ps | +134.3 ps | +134.3 ps |
+| Hold at FF | +13.3 ps | +13.3 ps | +12.3 ps | +12.3 ps |
+| Cell area | 4,935.4 um² | 4,936.0 um² | 13,484.8 um² | 13,484.8 um² |
+| Power at SS, memories and the top's lanes included | 50.23 mW | 50.19 mW | 371.14 mW | 370.63 mW |
+| Layout time at 8 threads | 99 s | 28 s (ECO steps) | 156 s | 25 s (GDS merge) |
 
-The top's leakage rose with its larger placement margin, which made more cells
-SLVT; it is not recovered in this release.
+The two designs' power comes from different workload runs, since the changed cases
+make some of the workload's words null; it is no measure of the four cells. The
+top's leakage rose in release 1.3 with its larger placement margin, which made more
+cells SLVT; it is not recovered. Release 1.2 against 1.3 is in
+`runs/release-07-signoff.rst`.
 
 Open items stand in `signoff/pending`. The stage margins and placement latencies
 are derived from the routed layout (`make margins`, `runs/margins-01-derived.rst`),
