@@ -172,3 +172,8 @@ Three sign-off runs at once ran the machine out of memory (47 GB), as noted abov
 ECO run and its ``--release`` run were killed, and each ran again alone. The ECO's part of
 ``make signoff`` therefore lists ``eco-top-signoff`` as failed; its result is the run of the
 same command that followed.
+
+``.ci/run`` from a clean clone of commit ``f0aa056`` (the release commit and the documents of
+this run) with an empty HOME passed on an otherwise idle machine: 22 passed, 0 failed, 1,340 s.
+The two new steps (``eco-bench`` 61 s and ``eco-bench-released``) and the longer ``errors`` and
+``decimal`` runs took it past the aim of 20 minutes; the top's function checks alone took 680 s.
