@@ -175,5 +175,5 @@ same command that followed.
 
 ``.ci/run`` from a clean clone of commit ``f0aa056`` (the release commit and the documents of
 this run) with an empty HOME passed on an otherwise idle machine: 22 passed, 0 failed, 1,340 s.
-The two new steps (``eco-bench`` 61 s and ``eco-bench-released``) and the longer ``errors`` and
+The two new steps (``eco-bench`` 61 s and ``eco-bench-released`` 55 s) and the longer ``errors`` and
 ``decimal`` runs took it past the aim of 20 minutes; the top's function checks alone took 680 s.
