@@ -447,7 +447,3 @@ unit-benches:
 
 rates:
 	scripts/rates.sh
-
-# the ECO of the lane
-include $(PROJECT_DIR)/eco/ubin_overflow/layout.mk
-include $(PROJECT_DIR)/eco/ubin_overflow/source.mk

@@ -3,8 +3,6 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# 'release' runs release 1.3's steps alone, and 'eco' the ECO's, on layouts that an earlier run left
-part=${1:-all}
 log=build/signoff_all
 mkdir -p "$log"
 passed=0
@@ -33,47 +31,31 @@ signoff_step() {
   step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF PASS"' _ "$@"
 }
 
-if [ "$part" = all ] || [ "$part" = release ]; then
-  # layouts
-  step lane-layout make final views LEVEL=crs_lane
-  step top-layout make final LEVEL=crs_top
+# layouts
+step lane-layout make final views LEVEL=crs_lane
+step top-layout make final LEVEL=crs_top
 
-  # sign-off, one level at a time
-  signoff_step lane-signoff signoff/crs_lane.toml --record --out build/signoff/crs_lane
-  signoff_step top-signoff signoff/crs_top.toml --record --out build/signoff/crs_top
+# sign-off, one level at a time
+signoff_step lane-signoff signoff/crs_lane.toml --record --out build/signoff/crs_lane
+signoff_step top-signoff signoff/crs_top.toml --record --out build/signoff/crs_top
 
-  # the project's own measurements and simulations
-  step lane-measure make measure LEVEL=crs_lane
-  step top-measure make measure LEVEL=crs_top
-  step lane-rc-correlation make rc-correlation LEVEL=crs_lane
-  step top-rc-correlation make rc-correlation LEVEL=crs_top
-  step lane-rc-split make rc-split LEVEL=crs_lane
-  step top-rc-split make rc-split LEVEL=crs_top
-  step flat-timing make flat-timing
-  step skew make skew
-  step lane-scan-shift make scan-shift LEVEL=crs_lane
-  step top-scan-shift make scan-shift LEVEL=crs_top
-  step four-state make four-state
-  step lane-four-state-final make four-state-final LEVEL=crs_lane
-  step top-four-state-final make four-state-final LEVEL=crs_top
-  step measure-selftest make measure-selftest
-  step memory-pads make memory-pads-check
-  step memory-pads-bad-input make memory-pads-check-bad
-fi
-
-# the ECO of the lane on the routed lane above, and the strip with it
-if [ "$part" = all ] || [ "$part" = eco ]; then
-  step eco-bench make eco-bench
-  step eco-layout make eco-layout eco-synth eco-top
-  signoff_step eco-lane-signoff signoff/crs_lane_ubin_overflow.toml --record --out build/signoff/crs_lane_ubin_overflow
-  signoff_step eco-top-signoff signoff/crs_top_ubin_overflow.toml --record --out build/signoff/crs_top_ubin_overflow
-  step eco-equivalence-released make eco-equivalence-released
-  step eco-measure make eco-measure
-  step eco-rc-correlation make eco-rc-correlation
-  step eco-flat-timing make eco-flat-timing
-  step eco-scan-shift make eco-scan-shift
-  step eco-four-state make eco-four-state
-fi
+# the project's own measurements and simulations
+step lane-measure make measure LEVEL=crs_lane
+step top-measure make measure LEVEL=crs_top
+step lane-rc-correlation make rc-correlation LEVEL=crs_lane
+step top-rc-correlation make rc-correlation LEVEL=crs_top
+step lane-rc-split make rc-split LEVEL=crs_lane
+step top-rc-split make rc-split LEVEL=crs_top
+step flat-timing make flat-timing
+step skew make skew
+step lane-scan-shift make scan-shift LEVEL=crs_lane
+step top-scan-shift make scan-shift LEVEL=crs_top
+step four-state make four-state
+step lane-four-state-final make four-state-final LEVEL=crs_lane
+step top-four-state-final make four-state-final LEVEL=crs_top
+step measure-selftest make measure-selftest
+step memory-pads make memory-pads-check
+step memory-pads-bad-input make memory-pads-check-bad
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

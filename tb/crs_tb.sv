@@ -399,6 +399,54 @@ module crs_tb;
     return text;
   endfunction
 
+  int word_file = -1;
+
+  function automatic string field_text(logic [63:0] descriptor);
+    string kind;
+    case (descriptor[21:19])
+      3'd0: kind = "CHAR";
+      3'd1: kind = "ZONED";
+      3'd2: kind = "PACKED";
+      3'd3: kind = "SBIN";
+      3'd4: kind = "UBIN";
+      default: kind = $sformatf("kind %0d", descriptor[21:19]);
+    endcase
+    return $sformatf("%s of %0d bytes", kind, int'(descriptor[18:15]) + 1);
+  endfunction
+
+  // the field that writes a column last in the program of the file in flight
+  function automatic string column_field(int column);
+    int start;
+    int fields;
+    int index = 0;
+    string found = "";
+    if (word_file < 0)
+      return "";
+    start = file_field(word_file, F_PROG);
+    fields = file_field(word_file, F_FIELDS);
+    while (index < fields) begin
+      logic [63:0] descriptor = prog_list[start + index];
+      if (descriptor[21:19] == 3'd6) begin
+        int occurs = int'(descriptor[31:22]);
+        int width = int'(descriptor[38:32]);
+        int stride = int'(descriptor[57:46]);
+        for (int e = index + 1; e <= index + width && e < fields; e++) begin
+          logic [63:0] element = prog_list[start + e];
+          int offset = column - int'(element[38:27]);
+          if (element[21:19] != 3'd6 && occurs > 0
+              && (offset == 0 || (stride > 0 && offset > 0 && offset % stride == 0 && offset / stride < occurs)))
+            found = field_text(element);
+        end
+        index += 1 + width;
+      end else begin
+        if (int'(descriptor[38:27]) == column)
+          found = field_text(descriptor);
+        index++;
+      end
+    end
+    return found;
+  endfunction
+
   function automatic void check_word(int slot, logic [USER_W-1:0] user, logic [63:0] data);
     longint unsigned entry;
     logic [131:0] word;
@@ -430,12 +478,15 @@ module crs_tb;
     slot_words[slot]++;
     // chunk fields are defined on the chunk's first word only
     mask = expected_user[U_FIRST] ? '1 : {{(USER_W - U_SEQ){1'b0}}, {U_SEQ{1'b1}}};
-    if ((user & mask) !== (expected_user & mask) || data !== word[63:0])
-      fail($sformatf("slot %0d word %0d (record seq %0d column %0d): expected %s; seen %s", slot,
+    if ((user & mask) !== (expected_user & mask) || data !== word[63:0]) begin
+      int column = expect_chunk_first_col[slot] + expect_chunk_position[slot] / expect_chunk_records[slot];
+      string field = column_field(column);
+      fail($sformatf("slot %0d word %0d (record seq %0d column %0d%s): expected %s; seen %s", slot,
                      slot_words[slot] - 1,
                      expect_chunk_seq[slot] + expect_chunk_position[slot] % expect_chunk_records[slot],
-                     expect_chunk_first_col[slot] + expect_chunk_position[slot] / expect_chunk_records[slot],
+                     column, field == "" ? "" : {", ", field},
                      describe(expected_user, word[63:0]), describe(user, data)));
+    end
     expect_chunk_position[slot]++;
     if (rebuild_on)
       rebuild_word(slot, user, data);
@@ -1101,6 +1152,7 @@ module crs_tb;
 
   task automatic expect_file(int file);
     words_left += file_field(file, F_WORDS);
+    word_file = file;
     expect_records += file_field(file, F_RECORDS);
     ready_percent = file_field(file, F_READY);
     if (rotation_known) begin
@@ -1170,7 +1222,12 @@ module crs_tb;
         continue;
       queue_expect(k + 1, L_ERRORS, expect_lane_errors[k], 32'h3F, $sformatf("%s: lane %0d ERRORS", what, k));
       if (expect_lane_errors[k] != 0) begin
+        int lowest = expect_lane_errors[k] & -expect_lane_errors[k];
+        queue_write(k + 1, L_ERRORS, lowest, {what, ": clear the lowest lane ERRORS bit"});
+        queue_expect(k + 1, L_ERRORS, expect_lane_errors[k] & ~lowest, 32'h3F,
+                     $sformatf("%s: lane %0d ERRORS after clearing bit %0d", what, k, $clog2(lowest)));
         queue_write(k + 1, L_ERRORS, expect_lane_errors[k], {what, ": clear lane ERRORS"});
+        queue_expect(k + 1, L_ERRORS, 0, 32'h3F, $sformatf("%s: lane %0d ERRORS after clearing", what, k));
         expect_lane_errors[k] = 0;
       end
       if (lanes == 1)
@@ -1390,9 +1447,10 @@ module crs_tb;
         fail("ring replay: no two files in a row share their set-up and a strip error");
     end
 
-    // lane registers are sticky, so most tests read them once at the end
+    // lane registers are sticky, so most tests read them once at the end; the decimal run
+    // reads them after each file, so that each file's ERRORS.OVERFLOW is seen on its own
     for (int f = first; f < files; f++) begin
-      int lanes = last_part(f) == files - 1 ? 1 : test_name == "errors" ? 2 : 0;
+      int lanes = last_part(f) == files - 1 || test_name == "decimal" ? 1 : test_name == "errors" ? 2 : 0;
       if (hung) begin
         fail($sformatf("files %0d to %0d skipped: the strip hung on an earlier file", f, files - 1));
         break;

@@ -490,8 +490,100 @@ def binary_edges(kind, length):
     return [0, 1, (1 << bits) - 1, 1 << (bits - 1), (1 << (bits - 1)) - 1, 0xA5 % (1 << bits)]
 
 
+# 8-byte UBIN values on both sides of 2^63, the upper ones check failures
+UBIN_LONG = [0, 1, 1 << 62, m.INT64_MAX - 1, m.INT64_MAX, 1 << 63, (1 << 63) + 1,
+             (1 << 64) - 2, (1 << 64) - 1, 0xA5 << 56, 0x5A << 56]
+UBIN_SHORT = [0, 1, (1 << 55) - 1, 1 << 55, (1 << 55) + 1, (1 << 56) - 1]
+SBIN_LONG = [-1, -(1 << 63), m.INT64_MAX, 0, -2]
+CHAR_LONG = [b'\x80' + bytes(7), b'\xff' * 8, bytes(8), b'\x7f' + b'\xff' * 7]
+UBIN_COUNTS_LONG = [0, 1, 2, 3, 4, 5, 1 << 63, (1 << 64) - 1, (1 << 63) + 3, 1 << 32, m.INT64_MAX]
+UBIN_HEAD = 4 + 8 + 7 + 8 + 8 + 8
+UBIN_ELEMENT = 11
+UBIN_OCCURS = 4
+UBIN_RECORD = UBIN_HEAD + UBIN_OCCURS * UBIN_ELEMENT + 2 * 8 + 8
+
+
+def ubin_program():
+    # a count, an odo group and an occurs group of 8-byte UBIN fields, after one field of
+    # each binary kind; the first field stands past an RDW, so both modes share the program
+    return m.Program([
+        m.field(m.UBIN, 8, 4, 1, column=0),
+        m.field(m.UBIN, 7, column=1),
+        m.field(m.SBIN, 8, column=2),
+        m.field(m.CHAR, 8, column=3),
+        m.field(m.UBIN, 8, count=True, column=4),
+        m.group(UBIN_ELEMENT, UBIN_OCCURS, 2, odo=True, depending_on=4, column_stride=2),
+        m.field(m.UBIN, 8, column=5),
+        m.field(m.ZONED, 3, column=6),
+        m.group(8, 2, 1, column_stride=1),
+        m.field(m.UBIN, 8, column=13),
+        m.field(m.UBIN, 8, column=15),
+    ], 16)
+
+
+def ubin_long(rng, number, high=True):
+    values = UBIN_LONG if high else [v for v in UBIN_LONG if v <= m.INT64_MAX]
+    if number % 5 == 4:
+        return rng.getrandbits(63) | (rng.getrandbits(1) << 63 if high else 0)
+    return values[number % len(values)]
+
+
+def ubin_record(rng, number, high=True):
+    # the element count follows the model's count rule, so that the bytes after the odo
+    # group are the ones that the walker reads
+    counts = UBIN_COUNTS_LONG if high else UBIN_COUNTS_LONG[:5]
+    count = counts[number % len(counts)]
+    taken = 0 if count > m.INT64_MAX else min(count, UBIN_OCCURS)
+    data = garbage(rng, 4)
+    data += m.ubin(ubin_long(rng, number, high), 8)
+    data += m.ubin(UBIN_SHORT[number % len(UBIN_SHORT)], 7)
+    data += m.sbin(SBIN_LONG[number % len(SBIN_LONG)], 8)
+    data += CHAR_LONG[number % len(CHAR_LONG)]
+    data += m.ubin(count, 8)
+    for occurrence in range(taken):
+        data += m.ubin(ubin_long(rng, number + 3 * occurrence + 1, high), 8) + random_field(rng, m.ZONED, 3)
+    for occurrence in range(2):
+        data += m.ubin(ubin_long(rng, number + 7 * occurrence + 2, high), 8)
+    return data + m.ubin(ubin_long(rng, number + 5, high), 8)
+
+
+def ubin_fixed(rng, number, high=True):
+    data = ubin_record(rng, number, high)
+    return data + garbage(rng, UBIN_RECORD - len(data))
+
+
+def ubin_files(case, rng):
+    program = ubin_program()
+    records = [ubin_fixed(rng, number) for number in range(84)]
+    case.add_file(fixed_beats(records), m.MODE_FIXED, UBIN_RECORD, program)
+
+    # RDW records, some with a tail and some cut inside the occurs group or the last field,
+    # whose values are then past the record's end
+    records = []
+    for number in range(84):
+        body = ubin_record(rng, number)[4:]
+        cut = number % 7
+        if cut == 3:
+            body = body[:-4]
+        elif cut == 5:
+            body = body[:-20]
+        elif cut in (1, 4):
+            body += garbage(rng, rng.randint(1, 200))
+        records.append(m.rdw(body))
+    case.add_file(m.beats_from_bytes(b''.join(records)), m.MODE_RDW, 0, program)
+
+    # values below 2^63 alone set no error, so every lane's ERRORS reads 0 after this file
+    records = [ubin_fixed(rng, number, high=False) for number in range(28)]
+    case.add_file(fixed_beats(records), m.MODE_FIXED, UBIN_RECORD, program)
+
+    # whole turns of the rotation, so that the edge files after these keep their lanes
+    assert len(case.batches) % LANES == 0
+
+
 def case_decimal():
     case = Case('decimal', 404)
+    # the UBIN files take a random stream of their own, so the edge files keep their inputs
+    ubin_files(case, random.Random(414))
     rng = case.rng
     layout = ([(m.ZONED, n, zoned_scale(n)) for n in range(1, 17)]
               + [(m.PACKED, n, packed_scale(n)) for n in range(1, 11)]
