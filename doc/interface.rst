@@ -109,8 +109,11 @@ The framer cuts each file into records by ``CONTROL.MODE``:
 A record of RDW mode is malformed when ``LL`` is below 16 or above 8,192, or when
 bytes 2 and 3 are not zero. The framer then sets ``ERRORS.RDW`` and discards the
 rest of the file up to its last beat. A file whose last beat ends inside a
-record sets ``ERRORS.TRUNC``, and that partial record is discarded. Discarded
-bytes never reach a lane.
+record sets ``ERRORS.TRUNC``, and that partial record is discarded. When the cut
+record would not have joined the open batch (``RECLEN``, or its complete RDW,
+shows that it does not fit), that batch has already been dealt, and the file ends
+with no ``file_end``. A file that ends inside an RDW sets ``ERRORS.TRUNC`` alone.
+Discarded bytes never reach a lane.
 
 Every complete record gets the next sequence number, a 32-bit count of records
 framed since the core reset (the first is 0), which wraps.
@@ -210,7 +213,8 @@ Bits      Field            Meaning
 1         error            The value failed a check (see `Conversion`_)
 2         chunk_first      First word of a chunk
 3         chunk_last       Last word of a chunk
-4         file_end         Last word of the last chunk of a file
+4         file_end         Last word of the last chunk of a file, except as
+                           `Record framing`_ states
 36:5      seq              Sequence number of the chunk's first record
 45:37     records          Records in the chunk (1 to 256)
 57:46     first_col        First column of the chunk
@@ -279,7 +283,8 @@ record offset after the last field taken (0 at the record's start).
   ``end`` becomes the field's offset plus its length.
 * A group starts at ``end``. Its occurrence count ``n`` is ``occurs``, or with
   ``odo`` the value of the count field named by ``depending_on``, taken earlier in
-  the same record. Element ``i`` starts at ``end + i * element_length``. For
+  the same record (its last value, where a count field inside a group is taken
+  once an occurrence). Element ``i`` starts at ``end + i * element_length``. For
   occurrence ``i`` below ``n`` each element field is taken as above, with column
   ``column + i * column_stride``. For ``i`` from ``n`` to ``occurs - 1`` each
   element field gives a null at that column and reads nothing. After the group,
@@ -298,7 +303,10 @@ record offset after the last field taken (0 at the record's start).
   ``COLUMNS`` set ``ERRORS.PROGRAM``. Such a field gives a null with the error
   flag, except that a column at or above ``COLUMNS`` writes nothing. A field whose
   kind, length or scale is at fault reads nothing, so it never sets
-  ``ERRORS.BOUNDS``, and a count field with such a fault is not taken.
+  ``ERRORS.BOUNDS``, and a count field with such a fault is not taken. Every field
+  moves ``end``, whether or not it is at fault. A field whose column is at or above
+  ``COLUMNS`` is read and checked like any other and is taken as a count, but
+  writes nothing. A count field that reaches past the record's end counts as 0.
 
 A column that no field of a record writes stays null. A column written twice in
 one record keeps the later value.
@@ -343,12 +351,11 @@ are packed with the first byte most significant and zero-extended.
 A digit above 9, a zone other than F, a sign nibble below A, a ZONED or PACKED
 value whose magnitude exceeds ``2^63 - 1``, or an 8-byte UBIN whose top bit is set
 (a value above ``2^63 - 1``) is a check failure: the word is null with the error
-flag, and ``ERRORS.DIGIT``, ``ERRORS.SIGN`` or ``ERRORS.OVERFLOW`` is set. UBIN of
-1 to 7 bytes, SBIN and CHAR take every bit pattern.
-
-Release 1.3's lane RTL in ``rtl/`` keeps an 8-byte UBIN whose top bit is set as its
-bit pattern, which the column encoder reads as a negative number, and the change
-``eco/ubin_overflow``, applied to the routed lane as an ECO, gives the rule above.
+flag. A digit above 9, a zone other than F, or a nonzero first nibble of a 10-byte
+PACKED sets ``ERRORS.DIGIT``, a sign nibble below A sets ``ERRORS.SIGN``, and a
+value with both faults sets both. ``ERRORS.OVERFLOW`` is judged only when the
+digits and the sign are valid. UBIN of 1 to 7 bytes, SBIN and CHAR take every bit
+pattern.
 
 Columns and chunks
 ------------------
@@ -418,6 +425,8 @@ each stop's input. A response carries the request's write bit, tag, unit and
 address, with hop 0.
 
 Every access to an address that the unit does not have is answered with status 2.
+A request for a unit above ``LANES`` is answered with status 2. The data field of
+a response to a write is free.
 An access that the unit refuses in its present state is answered with status 1
 and changes nothing. While the core side of the strip is in reset every request
 is answered with status 1. A request taken before a core reset that the core
@@ -434,15 +443,20 @@ Address  Name      Type   Reset    Fields
 0x101    RECLEN    rw     0        [13:0] fixed record length, 16 to 8,192
 0x102    STATUS    ro     1        [0] IDLE
 0x103    ERRORS    rw1c   0        [0] TRUNC, [1] RDW, [2] KEEP
-0x104    RECORDS   ro     0        Records framed since the core reset
+0x104    RECORDS   ro     0        Records dealt since the core reset. A record counts
+                                   once the framer has dealt its last byte, which can be
+                                   well after the byte was taken while the framer waits
+                                   for a lane's credit.
 0x105    LANES     ro     LANES    Lane count
 =======  ========  =====  =======  ==============================================
 
+Bits outside a register's fields are ignored on write and read as 0.
+
 A write of MODE or RECLEN while RUN is set, a write of RUN with fixed mode and
 RECLEN outside 16 to 8,192, or a write to a read-only register is refused
-(status 1). A CONTROL write changing only RUN is always taken. STATUS.IDLE is high
+(status 1). A CONTROL write that clears RUN without changing MODE is always taken. STATUS.IDLE is high
 when RUN is low, the framer is between batches, every staging queue is empty,
-every lane's credits are back at the framer and the gatherer is empty.
+every credit dealt with a data batch is back at the framer and the gatherer is empty.
 
 Lane registers (units 1 to LANES)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,11 +468,13 @@ Address        Name      Type   Reset   Fields
 0x100          CONTROL   rw     0       [0] ENABLE
 0x101          FIELDS    rw     0       [7:0] descriptors in the program, 1 to 128
 0x102          COLUMNS   rw     0       [11:0] columns, 1 to 4,095
-0x103          STATUS    ro     1       [0] IDLE, [1] ENABLED
+0x103          STATUS    ro     1       [0] IDLE, [1] ENABLED (CONTROL.ENABLE)
 0x104          ERRORS    rw1c   0       [0] BOUNDS, [1] DIGIT, [2] SIGN, [3] OVERFLOW, [4] ODO, [5] PROGRAM
 0x105          RECORDS   ro     0       Records walked since the core reset
 0x106          LANE_ID   ro     pin     [2:0] ``lane_id``
 =============  ========  =====  ======  ==========================================
+
+Bits outside a register's fields are ignored on write and read as 0.
 
 ``ERRORS.OVERFLOW`` is set by a ZONED or PACKED magnitude above ``2^63 - 1`` and by
 an 8-byte UBIN whose top bit is set, in a value field or a count field alike (see
@@ -466,10 +482,11 @@ an 8-byte UBIN whose top bit is set, in a value field or a count field alike (se
 write with that bit at 1, and a write with the bit at 0 leaves it.
 
 A write to PROGRAM at an even address is held in the lane. The write at the next
-odd address stores the held bits and the new bits as one descriptor. A PROGRAM
-read returns the stored descriptor's half. PROGRAM accesses, and writes to
+odd address stores the held bits and the new bits as one descriptor. A write at
+an odd PROGRAM address that does not follow the even write of its own descriptor
+stores an undefined low half. A PROGRAM read returns the stored descriptor's half. PROGRAM accesses, and writes to
 FIELDS and COLUMNS, are taken only while the lane is idle with ENABLE low. A
-write of ENABLE with FIELDS or COLUMNS out of range is refused. STATUS.IDLE is
+write that sets ENABLE with FIELDS or COLUMNS out of range is refused. STATUS.IDLE is
 high when no credit the lane has returned is still unused at the framer, both
 halves are free, and no field or chunk word is in flight.
 
@@ -482,8 +499,9 @@ set every lane's ENABLE, then write MODE, RECLEN and RUN.
 
 When RUN falls, the framer finishes the record and batch in progress, then holds
 ``rec_tready`` low. ``rec_tready`` falls one cycle after the beat that completes
-the record in progress, so one more beat can be taken. Its bytes stay in the
-framer and are framed when RUN rises. Once stopped, the framer hands back the
+the record in progress, so one more beat can be taken. Every record whose bytes
+were all taken before RUN falls is dealt before the stop completes. The bytes of
+the one more beat stay in the framer and are framed when RUN rises. Once stopped, the framer hands back the
 credits it holds with release batches, one every 16 cycles, visiting the lanes
 in rotation order, so that a lane whose ENABLE is low becomes idle. A lane with
 ENABLE high returns such a credit at once, and the framer hands it back again
@@ -512,7 +530,7 @@ Requests that meet
    * - Two requests for one stop, the second arriving while the first is pending
      - The second is passed on as busy
    * - Both resets together
-     - As each alone. The ring stop passes and answers nothing until 2 ``ring_clk`` cycles after the later release, and answers with status 1 until 3 ``ring_clk`` cycles after ``core_rst_n`` rises
+     - As each alone. The ring stop passes and answers nothing until 2 ``ring_clk`` cycles after ``ring_rst_n`` rises, and answers with status 1 until 3 ``ring_clk`` cycles after ``core_rst_n`` rises
 
 Resets
 ------

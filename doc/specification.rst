@@ -478,7 +478,7 @@ Static IR drop              3% of VDD per rail in all, at SS: 0.5% to the partit
 SRAM power                  4 mW (256x128), 2.5 mW (256x64), 1.5 mW (128x64)
 Cells                       crs_lane about 25,000 and crs_top about 18,000 instances, corrected after the first synthesis
 Threshold voltage           SLVT at most 25% of the cells at each level; LVT unrestricted
-Throughput                  8 x LANES bytes of record per cycle on fixed layouts at an 8-byte average field, for records of up to 512 bytes
+Throughput                  8 x LANES bytes of record per cycle on fixed layouts at an 8-byte average field, for records of 64 to 512 bytes
 ==========================  ========================================================================
 
 The partition port budget follows from the partition edge. A top path leaves its
