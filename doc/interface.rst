@@ -357,6 +357,10 @@ value with both faults sets both. ``ERRORS.OVERFLOW`` is judged only when the
 digits and the sign are valid. UBIN of 1 to 7 bytes, SBIN and CHAR take every bit
 pattern.
 
+Release 1.3's lane RTL in ``rtl/`` keeps an 8-byte UBIN whose top bit is set as its
+bit pattern, which the column encoder reads as a negative number, and the change
+``eco/ubin_overflow``, applied to the routed lane as an ECO, gives the rule above.
+
 Columns and chunks
 ------------------
 

@@ -528,3 +528,27 @@ the ring controller and compares every column slot's word stream with the model.
 Its runs, and the rates measured by ``scripts/rates.sh``, are listed in
 ``runs/``. The partition is tested where it stands, inside the strip's
 testbench.
+
+Release 1.3's lane RTL in ``rtl/`` keeps an 8-byte UBIN whose top bit is set as
+its bit pattern, and the change ``eco/ubin_overflow``, applied to the routed lane
+as an ECO, makes it an overflow (see :doc:`interface`, "Conversion"). Both designs
+build from one checkout. The change's RTL, model, generator, test cases and
+testbench checks are one patch, ``eco/ubin_overflow/change.patch``, which ``make
+eco-source`` applies to a copy of the sources in ``build/eco/ubin_overflow/source/``.
+The target fails when a hunk does not apply exactly, or when the copy's generator
+does not write the copy's cases. The model and cases in the checkout keep release
+1.3's rule.
+
+==========================  ==================================================================
+Target                      Runs
+==========================  ==================================================================
+``eco-source``              The copy with the patch applied, and its cases generated again
+``eco-bench``               The testbench on the copy, every run and extra input passing
+``eco-bench-released``      The copy's testbench and cases on release 1.3's RTL
+==========================  ==================================================================
+
+On release 1.3's RTL every run whose cases the change alters must fail with a
+mismatch on an 8-byte UBIN word that should be an overflow, and every other run
+must pass. ``designs/crs_lane_ubin_overflow.json`` and
+``designs/crs_top_ubin_overflow.json`` give sign-off the copy's RTL, testbench,
+model and cases.

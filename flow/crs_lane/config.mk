@@ -116,6 +116,3 @@ export GRT_CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
-
-# detailed route
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl

@@ -139,6 +139,3 @@ export HOLD_SLACK_MARGIN = 15
 # route added 7,264 more, on the scan outputs among others, where they cost up to 250 ps of setup
 # that the tree stage had not seen
 export HOLD_BUFFER_PERCENT = 50
-
-# detailed route
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl

@@ -59,24 +59,9 @@ foreach chain_set $::env(SCAN_CHAINS) {
     }
     set order {}
     set west_first $pins_west
-    set last_row [lindex [lsort -integer [dict keys $rows]] end]
     foreach row [lsort -integer [dict keys $rows]] {
       set line [lsort -integer -index 1 [dict get $rows $row]]
       if {!$west_first} { set line [lreverse $line] }
-
-      # last row out and back
-      # the last flop drives scan_out, which the functional mode times against the port budget;
-      # a band with an odd row count would end at the far edge, so its last row takes every
-      # other flop outward and the rest on the way back (run record lane-12-chain-end)
-      if {$row == $last_row && $west_first == $pins_west} {
-        set outward {}
-        set back {}
-        foreach {going returning} $line {
-          lappend outward $going
-          if {$returning ne ""} { lappend back $returning }
-        }
-        set line [concat $outward [lreverse $back]]
-      }
       lappend order {*}[lmap flop $line { lindex $flop 0 }]
       set west_first [expr {!$west_first}]
     }

@@ -153,12 +153,6 @@ module crs_decimal_converter_tb;
         if (token.kind == FIELD_SBIN && current[7] && token.length < 5'd8) begin
           raw = raw | ({64{1'b1}} << (8 * int'(token.length)));
         end
-        if (token.kind == FIELD_UBIN && token.length == 5'd8 && raw[63]) begin
-          result.fault = 4'b0100;
-          result.is_null = 1'b1;
-          result.error = 1'b1;
-          return result;
-        end
         result.value = raw;
         result.error = token.error;
         return result;
