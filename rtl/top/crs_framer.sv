@@ -98,9 +98,14 @@ module crs_framer
   logic [63:0]  spare_keep;
   logic         spare_last;
   logic         spare_full;
+  logic         head_late;
+  logic         spare_late;
   logic         ready;
   logic         take;
   logic         pop;
+  logic         merge;
+  logic [31:0]  merge_data;
+  logic [63:0]  merge_keep;
   logic         advance_head;
   logic         head_valid_next;
   logic         spare_valid_next;
@@ -131,11 +136,14 @@ module crs_framer
     .gated_clk   (spare_clk)
   );
 
+  // A merge takes the spare, a short beat, behind the bytes left in the head, so that a descriptor
+  // word cut by short beats comes together in the head.
   always_ff @(posedge head_clk) begin
-    head_data <= spare_valid ? spare_data : rec_tdata;
-    head_keep <= spare_valid ? spare_keep : rec_tkeep;
+    head_data[511:32] <= spare_valid ? spare_data[511:32] : rec_tdata[511:32];
+    head_data[31:0] <= merge ? merge_data : (spare_valid ? spare_data[31:0] : rec_tdata[31:0]);
+    head_keep <= merge ? merge_keep : (spare_valid ? spare_keep : rec_tkeep);
     head_last <= spare_valid ? spare_last : rec_tlast;
-    head_full <= spare_valid ? spare_full : &rec_tkeep;
+    head_full <= spare_valid ? spare_full & ~merge : &rec_tkeep;
   end
 
   always_ff @(posedge spare_clk) begin
@@ -145,8 +153,20 @@ module crs_framer
     spare_full <= &rec_tkeep;
   end
 
+  // beats taken while RUN is low
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      head_late <= 1'b0;
+      spare_late <= 1'b0;
+    end else begin
+      head_late <= ~run & (advance_head ? ~spare_valid | spare_late : head_late);
+      spare_late <= ~run & ((take & head_valid) | spare_late);
+    end
+  end
+
   // state
   logic             rec_active;
+  logic             rec_unfinished;
   logic [13:0]      rec_end;
   logic [6:0]       pos;
   logic             discard;
@@ -156,6 +176,8 @@ module crs_framer
   logic [9:0]       bat_room;
   logic [5:0]       bat_rotate;
   logic             bat_fresh;
+  logic             drain_known;
+  logic             drain_more;
   logic [31:0]      seq;
   logic [RW-1:0]    rot;
   logic [RW-1:0]    release_rot;
@@ -182,6 +204,7 @@ module crs_framer
 
   // next state
   logic             rec_active_n;
+  logic             rec_unfinished_n;
   logic [13:0]      rec_end_n;
   logic [6:0]       pos_n;
   logic             discard_n;
@@ -191,6 +214,7 @@ module crs_framer
   logic [9:0]       bat_room_n;
   logic [5:0]       bat_rotate_n;
   logic             bat_fresh_n;
+  logic             drain_more_n;
   logic             seq_step;
   logic [RW-1:0]    rot_n;
   logic [RW-1:0]    release_rot_n;
@@ -236,7 +260,9 @@ module crs_framer
 
   assign bytes = head_full ? 7'd64 : count;
   assign known = head_valid & (head_full | count_known);
-  assign stopped = ~run & ~rec_active & ~bat_open;
+  // Once RUN is low the framer still deals every record that starts in a beat taken before, and
+  // it stops when a look at the head finds none left.
+  assign stopped = ~run & ~rec_active & ~bat_open & drain_known & ~drain_more;
 
   // kept bytes of a partial beat, worked out in a cycle of its own
   logic [6:0] run_length;
@@ -310,7 +336,16 @@ module crs_framer
                 & (spare_keep[2] | spare_need < 2'd3);
     rdw_length = {rdw[0], rdw[1]};
     rdw_legal = (rdw[2] == '0) & (rdw[3] == '0) & (rdw_length >= 16'd16) & (rdw_length <= 16'd8192);
+    merge_keep = '0;
+    merge_keep[0] = 1'b1;
+    merge_keep[1] = in_head >= 7'd2 | spare_keep[0];
+    merge_keep[2] = in_head >= 7'd3 | (in_head >= 7'd2 & spare_keep[0]) | (spare_keep[0] & spare_keep[1]);
   end
+
+  // descriptor word cut by a short beat
+  assign merge = mode_rdw & ~continues & ~discard & start != bytes & in_head < 7'd4 & ~head_last & spare_valid
+                 & ~spare_has & ~spare_last;
+  assign merge_data = {rdw[3], rdw[2], rdw[1], rdw[0]};
 
   // the record against the bytes left in the beat, which are known before its length
   assign length = mode_rdw ? rdw_length[13:0] : reclen;
@@ -318,6 +353,22 @@ module crs_framer
   assign fits_before = length[13:7] == '0 && length[6:0] < in_head;
   assign at_end = length[13:7] == '0 && length[6:0] == in_head;
   assign beyond = ~fits_before & ~at_end;
+
+  // record ends in a beat already taken
+  logic tail_in_spare;
+  logic start_in_spare;
+
+  assign tail_in_spare = spare_valid & (spare_last | (spare_full & (rec_end <= {7'd0, bytes} + 14'd64)));
+  assign start_in_spare = spare_valid & (spare_last | (spare_full & (length <= {7'd0, in_head} + 14'd64)));
+
+  // no room for the next fixed record
+  logic batch_full;
+
+  assign batch_full = ~mode_rdw & ({4'd0, bat_room} < reclen);
+
+  // next record taken before RUN fell
+  assign drain_more_n = known & ~head_late
+                        & ~(mode_rdw & in_head < 7'd4 & ~head_last & ~(spare_valid & ~spare_late));
 
   // the lane of the next rotation position
   logic       next_side;
@@ -406,6 +457,7 @@ module crs_framer
     place_t     y_after;
 
     rec_active_n = rec_active;
+    rec_unfinished_n = rec_unfinished;
     rec_end_n = rec_end;
     pos_n = pos;
     discard_n = discard;
@@ -460,10 +512,20 @@ module crs_framer
     // a new batch on the side of the open one waits until that one is closed
     can_open = credit[next_global] != 2'd0 & room[y] & ~(y == x & x_busy);
 
-    if (!run && !rec_active) begin
-      // stopped at a record boundary: the open batch ends here
-      closing = bat_open;
-      bat_open_n = 1'b0;
+    if (!run && !rec_active && !(drain_known && drain_more)) begin
+      // stopped at a record boundary: the open batch ends here, after a cycle that looks at the head
+      if (drain_known) begin
+        closing = bat_open;
+        bat_open_n = 1'b0;
+      end
+    end else if (!known && record_written) begin
+      // a record that ends with its beat is complete without the next beat
+      framed = 1'b1;
+      seq_step = 1'b1;
+      rec_active_n = 1'b0;
+      closing = batch_full;
+      bat_open_n = ~batch_full;
+      bat_fresh_n = 1'b0;
     end else if (known && discard) begin
       pop = 1'b1;
       fault_keep = keep_bad & ~head_full;
@@ -475,6 +537,7 @@ module crs_framer
         // the record runs past this beat
         pop = 1'b1;
         pos_n = '0;
+        rec_unfinished_n = ~head_last & ~tail_in_spare;
         if (head_last) begin
           // The file ends inside a record that has gone out in part. Its batch ends here and the
           // lane drops the cut record; a batch that the record opened alone gives back its
@@ -497,6 +560,7 @@ module crs_framer
       end else begin
         write_x = tail_length;
         x_after = middle;
+        rec_unfinished_n = 1'b0;
         if (completes) begin
           framed = 1'b1;
           seq_step = 1'b1;
@@ -508,16 +572,15 @@ module crs_framer
           // nothing starts in this beat
           pop = 1'b1;
           pos_n = '0;
-          if (head_last || !run) begin
+          if (head_last || batch_full) begin
             closing = open_after;
             close_file = head_last;
             bat_open_n = 1'b0;
           end else begin
             bat_rotate_n = bat_rotate - bytes[5:0];
           end
-        end else if (!run) begin
-          closing = open_after;
-          bat_open_n = 1'b0;
+        end else if (!run && rec_active) begin
+          // the next record waits for a look at its beat
           pos_n = start;
         end else if (mode_rdw && in_head < 7'd4 && head_last) begin
           // the file ends inside a descriptor word
@@ -530,9 +593,14 @@ module crs_framer
         end else if (mode_rdw && in_head < 7'd4 && !spare_valid) begin
           waiting = 1'b1;
           pos_n = start;
+        end else if (merge) begin
+          // the head keeps only the descriptor word's bytes, the spare's joining them
+          pop = 1'b1;
+          pos_n = '0;
+          bat_rotate_n = bat_rotate - start[5:0];
         end else if (mode_rdw && ((in_head < 7'd4 && !spare_has) || !rdw_legal)) begin
-          // a bad descriptor word, or one cut by the next beat's keep: the file ends here
-          if (in_head < 7'd4 && !spare_has && spare_last)
+          // a bad descriptor word, or one cut by the file's end: the file ends here
+          if (in_head < 7'd4 && !spare_has)
             fault_trunc = 1'b1;
           else
             fault_rdw = 1'b1;
@@ -576,16 +644,16 @@ module crs_framer
             pos_n = finish[6:0];
           end else begin
             rec_end_n = length - {7'd0, in_head};
+            rec_unfinished_n = beyond & ~start_in_spare;
             pos_n = '0;
             pop = 1'b1;
             bat_rotate_n = joins ? bat_rotate - bytes[5:0] : open_rotate - bytes[5:0];
           end
-        end else if (y == x && x_busy && !joins && credit[next_global] != 2'd0 && room[y]) begin
-          // the next batch goes to this side: close the open one now and start next cycle
+        end else begin
+          // The record opens a batch that waits for its lane's credit, for room, or for the open
+          // batch on its side, which ends now.
           closing = open_after;
           bat_open_n = 1'b0;
-          pos_n = start;
-        end else begin
           waiting = credit[next_global] == 2'd0;
           pos_n = start;
         end
@@ -671,6 +739,7 @@ module crs_framer
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       rec_active <= 1'b0;
+      rec_unfinished <= 1'b0;
       rec_end <= '0;
       pos <= '0;
       discard <= 1'b0;
@@ -680,6 +749,8 @@ module crs_framer
       bat_room <= '0;
       bat_rotate <= '0;
       bat_fresh <= 1'b0;
+      drain_known <= 1'b1;
+      drain_more <= 1'b0;
       seq <= '0;
       rot <= '0;
       release_rot <= '0;
@@ -694,6 +765,7 @@ module crs_framer
       end
     end else begin
       rec_active <= rec_active_n;
+      rec_unfinished <= rec_unfinished_n;
       rec_end <= rec_end_n;
       pos <= pos_n;
       discard <= discard_n;
@@ -703,6 +775,9 @@ module crs_framer
       bat_room <= bat_room_n;
       bat_rotate <= bat_rotate_n;
       bat_fresh <= bat_fresh_n;
+      // the look at the head holds while nothing moves
+      drain_known <= ~rec_active & ~rec_active_n & ~pop & ~take & (known | ~head_valid);
+      drain_more <= drain_more_n;
       seq <= seq + {31'd0, seq_step};
       rot <= rot_n;
       release_rot <= release_rot_n;
@@ -732,7 +807,7 @@ module crs_framer
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      ready <= ~(head_valid_next & spare_valid_next) & (run | rec_active);
+      ready <= ~(head_valid_next & spare_valid_next) & (run | rec_unfinished_n);
     end
   end
 
