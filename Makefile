@@ -39,14 +39,19 @@ KEEP_MODULES_crs_lane = crs_record_buffer
 KEEP_MODULES_crs_top = crs_reset_sync
 KEEP_MODULES = $(KEEP_MODULES_$(LEVEL))
 
-# the placed lane as a hardened block of the top, by its abstract and its views
-LANE_RESULTS = $(BUILD)/crs_lane/results/asap7/crs_lane/flow
+# the lane as a hardened block of the top, by its abstract and its views: the routed lane of
+# release 1.3 with the 8-byte UBIN change made as an ECO (eco/ubin_overflow), or with
+# VIEW_STAGE=3_place the placed lane's early views, which the top's synthesis and early checks can
+# start from
+LANE_FLOW_RESULTS = $(BUILD)/crs_lane/results/asap7/crs_lane/flow
+LANE_ECO_RESULTS = $(BUILD)/crs_lane/results/asap7/crs_lane/ubin_overflow
+LANE_RESULTS = $(if $(filter 3_place,$(VIEW_STAGE)),$(LANE_FLOW_RESULTS),$(LANE_ECO_RESULTS))
 LANE_VIEWS = $(LANE_RESULTS)/crs_lane.lef $(foreach corner,slow fast typical,$(LANE_RESULTS)/crs_lane_$(corner).lib)
 BLOCK_VIEWS_crs_top = $(LANE_VIEWS)
 BLOCK_VIEWS = $(BLOCK_VIEWS_$(LEVEL))
 
 ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
-	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) LANE=$(LANE_RESULTS)
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
 write_def = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
@@ -139,7 +144,8 @@ $(RESULTS)/$(LEVEL).lef: $(VIEW_SOURCE_$(VIEW_STAGE)) $(PROJECT_DIR)/flow/script
 # the lane's views for the top, made or brought up to date by the lane's own targets
 ifneq ($(LEVEL),crs_lane)
 $(LANE_VIEWS) &: FORCE
-	$(MAKE) --no-print-directory views LEVEL=crs_lane VIEW_STAGE=$(VIEW_STAGE)
+	$(if $(filter 3_place,$(VIEW_STAGE)),$(MAKE) --no-print-directory views LEVEL=crs_lane VIEW_STAGE=3_place,\
+	$(MAKE) --no-print-directory eco-layout)
 endif
 
 FORCE:
@@ -407,8 +413,9 @@ memory-pads-check-bad:
 # scan shift through every chain of a level's final netlist, and the four-state run after reset
 FINAL_NETLISTS_crs_lane = --netlist $(RESULTS)/6_final.v
 FINAL_NETLISTS_crs_top = --netlist $(RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v
-LANE_STITCH_LOG_crs_top = --lane-stitch-log $(subst /results/,/logs/,$(LANE_RESULTS))/3_3_place_gp.log \
-	--lane-chains $(subst /results/,/reports/,$(LANE_RESULTS))/scan_chains.txt
+# the ECO keeps the lane's chains, so the chain file and stitch log are the lane's own flow's
+LANE_STITCH_LOG_crs_top = --lane-stitch-log $(subst /results/,/logs/,$(LANE_FLOW_RESULTS))/3_3_place_gp.log \
+	--lane-chains $(subst /results/,/reports/,$(LANE_FLOW_RESULTS))/scan_chains.txt
 SCAN_SHIFT_DIR = $(WORK)/scan_shift
 FOUR_STATE_DIR = $(BUILD)/four_state
 .PHONY: scan-shift scan-shift-selftest four-state four-state-final four-state-selftest
@@ -447,3 +454,7 @@ unit-benches:
 
 rates:
 	scripts/rates.sh
+
+# the ECO of the lane
+include $(PROJECT_DIR)/eco/ubin_overflow/layout.mk
+include $(PROJECT_DIR)/eco/ubin_overflow/source.mk

@@ -325,10 +325,7 @@ def convert(kind, data, scale):
         value = int.from_bytes(data, 'big', signed=True)
         return value & MASK64, 0, 0, 0
     if kind == UBIN:
-        value = int.from_bytes(data, 'big')
-        if value > INT64_MAX:
-            return 0, 1, 1, OVERFLOW
-        return value, 0, 0, 0
+        return int.from_bytes(data, 'big'), 0, 0, 0
     flags = 0
     if kind == ZONED:
         digits = [b & 0xF for b in data]

@@ -38,6 +38,8 @@ step unit-benches scripts/unit_benches.sh
 signoff_step lane-function signoff/crs_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_lane
 signoff_step top-function signoff/crs_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top
 step bench-extra-inputs scripts/run_bench.sh
+step eco-bench make eco-bench
+step eco-bench-released make eco-bench-released
 step lane-placement make place LEVEL=crs_lane
 step lane-floorplan-check make floorplan-check LEVEL=crs_lane
 step outline-check make floorplan-check-outline

@@ -1,13 +1,11 @@
 include = ["signoff/crs_top.limits.toml", "signoff/settings/crs_top.toml"]
 design = "designs/crs_top_ubin_overflow.json"
 
-# the strip's own database is release 1.3's, the same file, since the change stays inside the lane;
-# only the GDS, which merges the changed lane, is new. a [frozen] table would compare that file
-# with itself, which sign-off refuses ("frozen.start is the final layout itself")
+# the strip laid out over the changed lane
 [files]
 synth = "build/crs_top/synth/crs_top.v"
 def = "build/crs_top/results/asap7/crs_top/flow/6_final.def"
-gds = "build/crs_top/results/asap7/crs_top/ubin_overflow/6_final.gds"
+gds = "build/crs_top/results/asap7/crs_top/flow/6_final.gds"
 
 # the lane after the change, by its views and its GDS
 [[macro]]

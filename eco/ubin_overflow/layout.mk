@@ -1,7 +1,7 @@
 # the change as an ECO on the routed lane of release 1.3, a flow variant of its own beside it
 ECO_DIR = $(PROJECT_DIR)/eco/ubin_overflow
 ECO_VARIANT = ubin_overflow
-ECO_LANE = $(BUILD)/crs_lane/results/asap7/crs_lane/$(ECO_VARIANT)
+ECO_LANE = $(LANE_ECO_RESULTS)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/crs_lane/config.mk \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)' \
 	FLOW_VARIANT=$(ECO_VARIANT) ECO_DIR=$(ECO_DIR)
@@ -12,11 +12,6 @@ ECO_VIEW_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_view
 # synthesis of the changed RTL (the copy of source.mk) as the lane's, for the equivalence
 ECO_SYNTH_DIR = $(BUILD)/eco/ubin_overflow/synth
 
-# the strip of release 1.3 with the changed lanes
-ECO_TOP = $(BUILD)/crs_top/results/asap7/crs_top/$(ECO_VARIANT)
-ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/crs_top/config.mk \
-	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(ECO_VARIANT) LANE=$(ECO_LANE)
-ECO_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 
 # each step's wall time, for the run record
 ECO_TIMES = $(ECO_LANE)/eco_times.txt
@@ -28,10 +23,10 @@ eco_timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(($$(date +%s) - 
 ifndef ECO_MEASURING
 
 # start: the routed lane of release 1.3, copied when its content changes
-$(ECO_LANE)/eco_0_start.odb: FORCE | $(LANE_RESULTS)/6_final.gds
+$(ECO_LANE)/eco_0_start.odb: FORCE | $(LANE_FLOW_RESULTS)/6_final.gds
 	mkdir -p $(ECO_LANE)
-	cmp -s $(LANE_RESULTS)/6_final.odb $@ || cp $(LANE_RESULTS)/6_final.odb $@
-	cmp -s $(LANE_RESULTS)/6_final.sdc $(ECO_LANE)/eco_0_start.sdc || cp $(LANE_RESULTS)/6_final.sdc $(ECO_LANE)/eco_0_start.sdc
+	cmp -s $(LANE_FLOW_RESULTS)/6_final.odb $@ || cp $(LANE_FLOW_RESULTS)/6_final.odb $@
+	cmp -s $(LANE_FLOW_RESULTS)/6_final.sdc $(ECO_LANE)/eco_0_start.sdc || cp $(LANE_FLOW_RESULTS)/6_final.sdc $(ECO_LANE)/eco_0_start.sdc
 
 # the gates of the change, in free sites beside their logic
 eco-edit: $(ECO_LANE)/eco_1_edit.odb
@@ -89,71 +84,32 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory synth LEVEL=crs_lane SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_crs_lane))"
 
-# the strip: its own database as it was, and a GDS that merges the changed lane
-.PHONY: eco-top
-eco-top: $(ECO_TOP)/6_final.gds
-
-$(ECO_TOP)/6_final.gds: $(ECO_LANE)/6_final.gds | $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(ECO_TOP) $(subst /results/,/logs/,$(ECO_TOP))
-	for file in $(ECO_TOP_FILES); do cmp -s $(TOP_RESULTS)/$$file $(ECO_TOP)/$$file || cp $(TOP_RESULTS)/$$file $(ECO_TOP)/$$file; done
-	$(call eco_timed,top_gds,$(ECO_TOP_ORFS) do-gds)
 
 endif
 
-# the project's own measurements and simulations of the changed lane and of the strip with it
+# the project's own measurements and simulations of the changed lane; the strip's targets read
+# the changed lane by default
 ECO_MEASURE_DIR = $(BUILD)/eco/ubin_overflow/measure
-ECO_FLOW_LANE_LOGS = $(BUILD)/crs_lane/logs/asap7/crs_lane/flow
-ECO_FLOW_LANE_REPORTS = $(BUILD)/crs_lane/reports/asap7/crs_lane/flow
 ECO_AT_crs_lane = LEVEL=crs_lane RESULTS=$(ECO_LANE) LANE_RESULTS=$(ECO_LANE) MEASURE_DIR=$(ECO_MEASURE_DIR)/crs_lane \
 	SCAN_SHIFT_DIR=$(ECO_MEASURE_DIR)/crs_lane/scan_shift FOUR_STATE_DIR=$(ECO_MEASURE_DIR)/crs_lane/four_state
-# the scan chains are release 1.3's, so the chain files and stitch logs are the lane's own
-ECO_AT_crs_top = LEVEL=crs_top RESULTS=$(ECO_TOP) TOP_RESULTS=$(ECO_TOP) LANE_RESULTS=$(ECO_LANE) \
-	MEASURE_DIR=$(ECO_MEASURE_DIR)/crs_top SCAN_SHIFT_DIR=$(ECO_MEASURE_DIR)/crs_top/scan_shift \
-	FOUR_STATE_DIR=$(ECO_MEASURE_DIR)/crs_top/four_state FLAT_DIR=$(ECO_MEASURE_DIR)/flat \
-	LANE_STITCH_LOG_crs_top="--lane-stitch-log $(ECO_FLOW_LANE_LOGS)/3_3_place_gp.log --lane-chains $(ECO_FLOW_LANE_REPORTS)/scan_chains.txt"
 ECO_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile ECO_MEASURING=1
 
-.PHONY: eco-measure eco-rc-correlation eco-flat-timing eco-scan-shift eco-four-state
+.PHONY: eco-measure eco-rc-correlation eco-scan-shift eco-four-state
 eco-measure:
 	$(ECO_MAKE) -k measure-utilization measure-slvt-share $(ECO_AT_crs_lane)
-	$(ECO_MAKE) -k measure-channels measure-slvt-share $(ECO_AT_crs_top)
 
 # the change's global routes are those of its routing stage
 eco-rc-correlation:
 	$(ECO_MAKE) rc-correlation $(ECO_AT_crs_lane) NET_CAPS_STAGE=eco_2_route
 
-eco-flat-timing:
-	$(ECO_MAKE) flat-timing $(ECO_AT_crs_top)
-	$(ECO_MAKE) skew $(ECO_AT_crs_top)
-
 eco-scan-shift:
 	$(ECO_MAKE) scan-shift $(ECO_AT_crs_lane)
-	$(ECO_MAKE) scan-shift $(ECO_AT_crs_top)
 
 eco-four-state:
 	$(ECO_MAKE) four-state-final $(ECO_AT_crs_lane)
-	$(ECO_MAKE) four-state-final $(ECO_AT_crs_top)
 
 # the change's cells and their routed nets in the lane
 .PHONY: eco-picture
 eco-picture:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_LANE)/6_final.def IMAGE_FILE=$(ECO_LANE)/eco_routed.png \
 	IMAGE_AREA="78 4 106 36" LEF_FILES="$(TECH_LEF_FILES)" openroad -no_init -exit $(ECO_DIR)/picture.tcl
-
-# the ECO's steps of make signoff alone
-.PHONY: signoff-eco
-signoff-eco:
-	scripts/signoff.sh eco
-
-# hand-off views of the changed lane and of the strip with it; the strip's timing views are
-# written again, since they read the changed lane's
-ECO_HANDOFF = $(BUILD)/eco/ubin_overflow/handoff
-ECO_TOP_VIEW_RUN = $(ECO_TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl ABSTRACT_SOURCE=6_final
-
-.PHONY: eco-handoff
-eco-handoff: eco-layout eco-top
-	$(ECO_TOP_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
-	$(ECO_TOP_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
-	$(ECO_TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
-	$(call copy_handoff,crs_lane,$(ECO_LANE),$(ECO_HANDOFF)/crs_lane)
-	$(call copy_handoff,crs_top,$(ECO_TOP),$(ECO_HANDOFF)/crs_top)

@@ -7,7 +7,8 @@ PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export WORK_HOME = $(PROJECT_DIR)/build/crs_top
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 -include $(PROJECT_DIR)/build/tech/crs_top/tech.mk
-LANE = $(PROJECT_DIR)/build/crs_lane/results/asap7/crs_lane/flow
+# the lane's views: its routed layout with the 8-byte UBIN ECO, as the project's make passes them
+LANE ?= $(PROJECT_DIR)/build/crs_lane/results/asap7/crs_lane/ubin_overflow
 
 # sources
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/crs_top.v

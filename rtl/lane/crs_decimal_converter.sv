@@ -199,7 +199,6 @@ module crs_decimal_converter
   flags_t decoded_flags;
   logic check_enable;
   logic overflow_enable;
-  logic unsigned_long;
   logic [4*WEIGHTS-1:0] stage1_digits;
   logic [63:0] stage1_binary;
 
@@ -210,16 +209,13 @@ module crs_decimal_converter
   // Overflow is judged only when the digits and the sign are valid.
   assign overflow_enable = check_enable & ~digit_fault & ~sign_fault;
 
-  // an 8-byte UBIN passes through the adder unchanged, so its bit 63 is the same overflow test
-  assign unsigned_long = ~in_null & ~program_fault & (in_kind == FIELD_UBIN) & (in_length == 5'd8);
-
   always_comb begin
     decoded_flags.is_null = in_null;
     decoded_flags.error = in_error;
     decoded_flags.program_bad = ~in_null & program_fault;
     decoded_flags.digit = check_enable & digit_fault;
     decoded_flags.sign = check_enable & sign_fault;
-    decoded_flags.overflow_check = overflow_enable | unsigned_long;
+    decoded_flags.overflow_check = overflow_enable;
     decoded_flags.overflow_high = overflow_enable & (|shifted_digits[4*SHIFTED_DIGITS-1:4*WEIGHTS]);
     decoded_flags.negative = is_decimal & negative_sign;
   end
