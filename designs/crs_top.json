@@ -72,7 +72,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=sweep"
+      "+test=framing"
     ]
   },
   "spec": "doc/specification.rst",

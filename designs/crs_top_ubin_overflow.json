@@ -72,7 +72,7 @@
       "+test=reset_core +cases=build/eco/ubin_overflow/source/tests/cases/reset_core",
       "+test=reset_ring +cases=build/eco/ubin_overflow/source/tests/cases/reset_ring",
       "+test=reset_both +cases=build/eco/ubin_overflow/source/tests/cases/reset_core",
-      "+test=sweep +cases=build/eco/ubin_overflow/source/tests/cases/sweep"
+      "+test=framing +cases=build/eco/ubin_overflow/source/tests/cases/framing"
     ]
   },
   "spec": "build/eco/ubin_overflow/source/doc/specification.rst",

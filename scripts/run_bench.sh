@@ -7,8 +7,8 @@ jobs=${BENCH_JOBS:-4}
 # four single-threaded runs at a time keep to four cores
 parallel=${BENCH_PARALLEL:-4}
 # TEST@CASES runs a test on another generated input folder
-tests=${BENCH_TESTS:-"workload rdw occurs decimal errors backpressure order ring reset_core reset_ring reset_both sweep
-  errors@cut_batch errors@scale_fault"}
+tests=${BENCH_TESTS:-"workload rdw occurs decimal errors backpressure order ring reset_core reset_ring reset_both
+  framing errors@cut_batch errors@scale_fault"}
 mkdir -p "$build"
 
 if ! verilator --binary --timing -Wno-fatal --output-split-cfuncs 1000 --top-module crs_tb \

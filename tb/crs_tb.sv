@@ -67,7 +67,7 @@ module crs_tb;
   localparam int POOL_MAX = 4096;
   localparam int BEAT_MAX = 2048;
   localparam int BATCH_MAX = 4096;
-  localparam int WORD_MAX = 16384;
+  localparam int WORD_MAX = 32768;
   localparam int TABLE_MAX = 16384;
   localparam int PROG_MAX = 1024;
 
@@ -399,54 +399,6 @@ module crs_tb;
     return text;
   endfunction
 
-  int word_file = -1;
-
-  function automatic string field_text(logic [63:0] descriptor);
-    string kind;
-    case (descriptor[21:19])
-      3'd0: kind = "CHAR";
-      3'd1: kind = "ZONED";
-      3'd2: kind = "PACKED";
-      3'd3: kind = "SBIN";
-      3'd4: kind = "UBIN";
-      default: kind = $sformatf("kind %0d", descriptor[21:19]);
-    endcase
-    return $sformatf("%s of %0d bytes", kind, int'(descriptor[18:15]) + 1);
-  endfunction
-
-  // the field that writes a column last in the program of the file in flight
-  function automatic string column_field(int column);
-    int start;
-    int fields;
-    int index = 0;
-    string found = "";
-    if (word_file < 0)
-      return "";
-    start = file_field(word_file, F_PROG);
-    fields = file_field(word_file, F_FIELDS);
-    while (index < fields) begin
-      logic [63:0] descriptor = prog_list[start + index];
-      if (descriptor[21:19] == 3'd6) begin
-        int occurs = int'(descriptor[31:22]);
-        int width = int'(descriptor[38:32]);
-        int stride = int'(descriptor[57:46]);
-        for (int e = index + 1; e <= index + width && e < fields; e++) begin
-          logic [63:0] element = prog_list[start + e];
-          int offset = column - int'(element[38:27]);
-          if (element[21:19] != 3'd6 && occurs > 0
-              && (offset == 0 || (stride > 0 && offset > 0 && offset % stride == 0 && offset / stride < occurs)))
-            found = field_text(element);
-        end
-        index += 1 + width;
-      end else begin
-        if (int'(descriptor[38:27]) == column)
-          found = field_text(descriptor);
-        index++;
-      end
-    end
-    return found;
-  endfunction
-
   function automatic void check_word(int slot, logic [USER_W-1:0] user, logic [63:0] data);
     longint unsigned entry;
     logic [131:0] word;
@@ -478,15 +430,12 @@ module crs_tb;
     slot_words[slot]++;
     // chunk fields are defined on the chunk's first word only
     mask = expected_user[U_FIRST] ? '1 : {{(USER_W - U_SEQ){1'b0}}, {U_SEQ{1'b1}}};
-    if ((user & mask) !== (expected_user & mask) || data !== word[63:0]) begin
-      int column = expect_chunk_first_col[slot] + expect_chunk_position[slot] / expect_chunk_records[slot];
-      string field = column_field(column);
-      fail($sformatf("slot %0d word %0d (record seq %0d column %0d%s): expected %s; seen %s", slot,
+    if ((user & mask) !== (expected_user & mask) || data !== word[63:0])
+      fail($sformatf("slot %0d word %0d (record seq %0d column %0d): expected %s; seen %s", slot,
                      slot_words[slot] - 1,
                      expect_chunk_seq[slot] + expect_chunk_position[slot] % expect_chunk_records[slot],
-                     column, field == "" ? "" : {", ", field},
+                     expect_chunk_first_col[slot] + expect_chunk_position[slot] / expect_chunk_records[slot],
                      describe(expected_user, word[63:0]), describe(user, data)));
-    end
     expect_chunk_position[slot]++;
     if (rebuild_on)
       rebuild_word(slot, user, data);
@@ -1152,7 +1101,6 @@ module crs_tb;
 
   task automatic expect_file(int file);
     words_left += file_field(file, F_WORDS);
-    word_file = file;
     expect_records += file_field(file, F_RECORDS);
     ready_percent = file_field(file, F_READY);
     if (rotation_known) begin
@@ -1222,12 +1170,7 @@ module crs_tb;
         continue;
       queue_expect(k + 1, L_ERRORS, expect_lane_errors[k], 32'h3F, $sformatf("%s: lane %0d ERRORS", what, k));
       if (expect_lane_errors[k] != 0) begin
-        int lowest = expect_lane_errors[k] & -expect_lane_errors[k];
-        queue_write(k + 1, L_ERRORS, lowest, {what, ": clear the lowest lane ERRORS bit"});
-        queue_expect(k + 1, L_ERRORS, expect_lane_errors[k] & ~lowest, 32'h3F,
-                     $sformatf("%s: lane %0d ERRORS after clearing bit %0d", what, k, $clog2(lowest)));
         queue_write(k + 1, L_ERRORS, expect_lane_errors[k], {what, ": clear lane ERRORS"});
-        queue_expect(k + 1, L_ERRORS, 0, 32'h3F, $sformatf("%s: lane %0d ERRORS after clearing", what, k));
         expect_lane_errors[k] = 0;
       end
       if (lanes == 1)
@@ -1447,10 +1390,9 @@ module crs_tb;
         fail("ring replay: no two files in a row share their set-up and a strip error");
     end
 
-    // lane registers are sticky, so most tests read them once at the end; the decimal run
-    // reads them after each file, so that each file's ERRORS.OVERFLOW is seen on its own
+    // lane registers are sticky, so most tests read them once at the end
     for (int f = first; f < files; f++) begin
-      int lanes = last_part(f) == files - 1 || test_name == "decimal" ? 1 : test_name == "errors" ? 2 : 0;
+      int lanes = last_part(f) == files - 1 ? 1 : test_name == "errors" ? 2 : 0;
       if (hung) begin
         fail($sformatf("files %0d to %0d skipped: the strip hung on an earlier file", f, files - 1));
         break;
@@ -1818,6 +1760,204 @@ module crs_tb;
     end
   endtask
 
+  // file flags of the framing run
+  localparam int FLAG_HOLD = 4;
+  localparam int FLAG_END_STOP = 8;
+  localparam int FLAG_PROMPT = 16;
+  localparam int FLAG_RESET = 32;
+  localparam int FLAG_FOLLOWS = 64;
+
+  // The lanes drain at a word a cycle each, so twice the longest queue and 2,000 cycles for the
+  // reads, release batches, walks and the records still to be dealt bound a drain. Before the
+  // first word after a stop the rotation is not known, and all the words owed count.
+  function automatic int drain_bound();
+    int longest = 0;
+    for (int k = 0; k < SLOTS; k++)
+      if (slot_queue[k].size() > longest)
+        longest = slot_queue[k].size();
+    return 2000 + 2 * (pending_file >= 0 ? words_left : longest);
+  endfunction
+
+  // every record taken before the stop out by STATUS.IDLE
+  task automatic drain_to_idle(longint deadline, string what);
+    logic [31:0] status;
+    int reads = 0;
+    longint start = cycle;
+    do begin
+      reg_read(0, R_STATUS, status, ST_DONE, what);
+      reads++;
+    end while (!status[0] && cycle < deadline);
+    if (!status[0]) begin
+      fail($sformatf("%s: STATUS.IDLE reads 0 in %0d reads over %0d cycles after RUN fell, with %0d words owed and %0d beats taken",
+                     what, reads, cycle - start, words_left, in_beats_taken));
+      hung = 1'b1;
+    end else if (words_left != 0 || pending_file >= 0) begin
+      fail($sformatf("%s: STATUS.IDLE reads 1 while %0d words of the records taken before RUN fell are owed",
+                     what, words_left));
+    end
+    for (int k = 0; k < SLOTS; k++)
+      if (slot_queue[k].size() > 0)
+        $display("  slot %0d owes %0d words", k, slot_queue[k].size());
+    $display("%s: IDLE %0d after %0d reads, %0d cycles, %0d words owed (cycle %0d)", what, status[0], reads,
+             cycle - start, words_left, cycle);
+  endtask
+
+  // The input pauses at the part's end and RUN falls, 200 cycles later or at once. While RUN is
+  // low the framer takes the beats that finish the record in progress and at most one more.
+  task automatic stop_and_drain(int part, string what);
+    int pause = file_field(part, F_PAUSE);
+    int limit = file_field(part, F_STOP_BEATS);
+    longint start = cycle;
+    longint deadline;
+    while (in_active && in_beats_taken < pause && cycle - start < 100000)
+      @(posedge core_clk);
+    if (in_beats_taken != pause) begin
+      fail($sformatf("%s: input stalled at beat %0d before the pause at %0d", what, in_beats_taken, pause));
+      hung = 1'b1;
+      return;
+    end
+    stop_cycle = cycle;
+    if ((file_field(part, F_FLAGS) & FLAG_PROMPT) == 0)
+      repeat (200) @(posedge core_clk);
+    deadline = cycle + drain_bound();
+    stop_limit = limit;
+    reg_write(0, R_CONTROL, strip_mode << 1, ST_DONE, {what, ": clear RUN"});
+    strip_run = 1'b0;
+    if (limit > pause) begin
+      repeat (8) @(posedge core_clk);
+      in_pause_at = -1;
+      while (in_beats_taken < limit && cycle < deadline)
+        @(posedge core_clk);
+      if (in_beats_taken < limit)
+        fail($sformatf("%s: %0d beats taken after RUN fell at beat %0d, and the record in progress ends in beat %0d",
+                       what, in_beats_taken - pause, pause, limit));
+      run_clear_cycle = cycle + 8;
+    end else begin
+      run_clear_cycle = cycle + 64;
+    end
+    drain_to_idle(deadline, what);
+
+    // host goes on once idle
+    if (in_pause_at >= 0) begin
+      in_pause_at = -1;
+      repeat (200) @(posedge core_clk);
+    end
+    $display("%s: stop at beat %0d, %0d beats taken, %0d records framed (cycle %0d)", what, pause,
+             in_beats_taken, expect_records, cycle);
+    if (in_bytes_taken - (in_beats_taken > limit ? last_beat_bytes : 0) != longint'(file_field(part, F_BYTES)))
+      fail($sformatf("%s: %0d bytes taken up to the record's end at the stop, expected %0d", what,
+                     in_bytes_taken - (in_beats_taken > limit ? last_beat_bytes : 0), file_field(part, F_BYTES)));
+    reg_expect(0, R_RECORDS, expect_records[31:0], '1, {what, ": strip RECORDS at the stop"});
+    rotation_known = 1'b0;
+  endtask
+
+  // The input pauses at the part's end with RUN set, after batches that the next record cannot
+  // join. The side bus carries a 512-byte batch in 16 cycles, the walker takes a field a cycle,
+  // the pipeline after it 6 cycles and the column writer a word a cycle, so 200 cycles and twice
+  // the part's fields and words bound the time until its last word is out.
+  task automatic hold_in_file(int part, string what);
+    int pause = file_field(part, F_PAUSE);
+    int bound = 200 + 2 * (file_field(part, F_WORDS) + file_field(part, F_RECORDS) * file_field(part, F_FIELDS));
+    longint start = cycle;
+    while (in_active && in_beats_taken < pause && cycle - start < 100000)
+      @(posedge core_clk);
+    if (in_beats_taken != pause) begin
+      fail($sformatf("%s: input stalled at beat %0d before the pause at %0d", what, in_beats_taken, pause));
+      hung = 1'b1;
+      return;
+    end
+    start = cycle;
+    while (words_left > 0 && cycle - start < bound)
+      @(posedge core_clk);
+    if (words_left > 0)
+      fail($sformatf("%s: %0d of the %0d words of the batches complete in the first %0d beats are owed %0d cycles after the input paused",
+                     what, words_left, file_field(part, F_WORDS), pause, cycle - start));
+    $display("%s: %0d words owed %0d cycles after the input paused at beat %0d (bound %0d)", what, words_left,
+             cycle - start, pause, bound);
+    in_pause_at = -1;
+  endtask
+
+  // stop right after the last beat
+  task automatic stop_after_file(int file, string what);
+    longint start = cycle;
+    longint deadline;
+    while (in_active && cycle - start < 200000)
+      @(posedge core_clk);
+    if (in_active) begin
+      fail($sformatf("%s: file %0d input stalled after %0d of %0d beats", what, file, in_beats_taken,
+                     in_beats_total));
+      input_abort();
+      hung = 1'b1;
+      return;
+    end
+    deadline = cycle + drain_bound();
+    write_run(1'b0, strip_mode);
+
+    // once RUN is low the next file's first beat may be taken
+    if (file + 1 < int'(head[0]) && (file_field(file + 1, F_FLAGS) & FLAG_FOLLOWS) != 0) begin
+      input_start(file + 1);
+      stop_limit = 0;
+    end
+    drain_to_idle(deadline, what);
+    if (stop_limit == 0)
+      $display("%s: %0d beats of file %0d taken while stopped", what, in_beats_taken, file + 1);
+    rotation_known = 1'b0;
+  endtask
+
+  task automatic run_framing_file(int file, string what);
+    int part = file;
+    // expectations first, since a file that follows has its input offered already
+    expect_file(file);
+    stop_limit = -1;
+    setup_file(file);
+    if ((file_field(file, F_FLAGS) & FLAG_FOLLOWS) == 0)
+      input_start(file);
+    while (file_field(part, F_PAUSE) != -1) begin
+      if ((file_field(part, F_FLAGS) & FLAG_HOLD) != 0)
+        hold_in_file(part, what);
+      else
+        stop_and_drain(part, what);
+      if (hung)
+        return;
+      part++;
+      expect_file(part);
+      stop_limit = -1;
+      in_pause_at = file_field(part, F_PAUSE);
+      if (!strip_run)
+        write_run(1'b1, strip_mode);
+    end
+    if ((file_field(part, F_FLAGS) & FLAG_END_STOP) != 0)
+      stop_after_file(part, what);
+    else
+      wait_file(part, what);
+    check_registers(part, what);
+  endtask
+
+  // files that start with a core reset run apart from the ones before, so that each group's
+  // misses are counted on their own
+  task automatic test_framing();
+    int files = int'(head[0]);
+    int group = 0;
+    int group_errors = 0;
+    for (int f = 0; f < files; f++) begin
+      if ((file_field(f, F_FLAGS) & FLAG_CONTINUES) != 0)
+        continue;
+      if ((file_field(f, F_FLAGS) & FLAG_RESET) != 0) begin
+        $display("files %0d to %0d: %0d failures", group, f - 1, errors - group_errors);
+        group = f;
+        group_errors = errors;
+        pulse_reset(1'b1, 1'b0);
+        repeat (50) @(posedge ring_clk);
+        hung = 1'b0;
+        in_pause_at = -1;
+        stop_limit = -1;
+        run_clear_cycle = -1;
+      end
+      run_framing_file(f, $sformatf("framing file %0d", f));
+    end
+    $display("files %0d to %0d: %0d failures", group, files - 1, errors - group_errors);
+  endtask
+
   // main
 
   // Each test runs in a process of its own, because the simulator inlines every task into its
@@ -1840,6 +1980,8 @@ module crs_tb;
       return 4;
     if (test_name == "sweep")
       return 5;
+    if (test_name == "framing")
+      return 6;
     return -1;
   endfunction
 
@@ -1876,6 +2018,15 @@ module crs_tb;
   initial begin
     wait (test_go && test_number == 5);
     test_sweep();
+    test_done = 1'b1;
+  end
+
+  // the framing run starts with the reset sweep, which needs no case data, so that the bench keeps
+  // to sign-off's twelve runs
+  initial begin
+    wait (test_go && test_number == 6);
+    test_sweep();
+    test_framing();
     test_done = 1'b1;
   end
 

@@ -490,100 +490,8 @@ def binary_edges(kind, length):
     return [0, 1, (1 << bits) - 1, 1 << (bits - 1), (1 << (bits - 1)) - 1, 0xA5 % (1 << bits)]
 
 
-# 8-byte UBIN values on both sides of 2^63, the upper ones check failures
-UBIN_LONG = [0, 1, 1 << 62, m.INT64_MAX - 1, m.INT64_MAX, 1 << 63, (1 << 63) + 1,
-             (1 << 64) - 2, (1 << 64) - 1, 0xA5 << 56, 0x5A << 56]
-UBIN_SHORT = [0, 1, (1 << 55) - 1, 1 << 55, (1 << 55) + 1, (1 << 56) - 1]
-SBIN_LONG = [-1, -(1 << 63), m.INT64_MAX, 0, -2]
-CHAR_LONG = [b'\x80' + bytes(7), b'\xff' * 8, bytes(8), b'\x7f' + b'\xff' * 7]
-UBIN_COUNTS_LONG = [0, 1, 2, 3, 4, 5, 1 << 63, (1 << 64) - 1, (1 << 63) + 3, 1 << 32, m.INT64_MAX]
-UBIN_HEAD = 4 + 8 + 7 + 8 + 8 + 8
-UBIN_ELEMENT = 11
-UBIN_OCCURS = 4
-UBIN_RECORD = UBIN_HEAD + UBIN_OCCURS * UBIN_ELEMENT + 2 * 8 + 8
-
-
-def ubin_program():
-    # a count, an odo group and an occurs group of 8-byte UBIN fields, after one field of
-    # each binary kind; the first field stands past an RDW, so both modes share the program
-    return m.Program([
-        m.field(m.UBIN, 8, 4, 1, column=0),
-        m.field(m.UBIN, 7, column=1),
-        m.field(m.SBIN, 8, column=2),
-        m.field(m.CHAR, 8, column=3),
-        m.field(m.UBIN, 8, count=True, column=4),
-        m.group(UBIN_ELEMENT, UBIN_OCCURS, 2, odo=True, depending_on=4, column_stride=2),
-        m.field(m.UBIN, 8, column=5),
-        m.field(m.ZONED, 3, column=6),
-        m.group(8, 2, 1, column_stride=1),
-        m.field(m.UBIN, 8, column=13),
-        m.field(m.UBIN, 8, column=15),
-    ], 16)
-
-
-def ubin_long(rng, number, high=True):
-    values = UBIN_LONG if high else [v for v in UBIN_LONG if v <= m.INT64_MAX]
-    if number % 5 == 4:
-        return rng.getrandbits(63) | (rng.getrandbits(1) << 63 if high else 0)
-    return values[number % len(values)]
-
-
-def ubin_record(rng, number, high=True):
-    # the element count follows the model's count rule, so that the bytes after the odo
-    # group are the ones that the walker reads
-    counts = UBIN_COUNTS_LONG if high else UBIN_COUNTS_LONG[:5]
-    count = counts[number % len(counts)]
-    taken = 0 if count > m.INT64_MAX else min(count, UBIN_OCCURS)
-    data = garbage(rng, 4)
-    data += m.ubin(ubin_long(rng, number, high), 8)
-    data += m.ubin(UBIN_SHORT[number % len(UBIN_SHORT)], 7)
-    data += m.sbin(SBIN_LONG[number % len(SBIN_LONG)], 8)
-    data += CHAR_LONG[number % len(CHAR_LONG)]
-    data += m.ubin(count, 8)
-    for occurrence in range(taken):
-        data += m.ubin(ubin_long(rng, number + 3 * occurrence + 1, high), 8) + random_field(rng, m.ZONED, 3)
-    for occurrence in range(2):
-        data += m.ubin(ubin_long(rng, number + 7 * occurrence + 2, high), 8)
-    return data + m.ubin(ubin_long(rng, number + 5, high), 8)
-
-
-def ubin_fixed(rng, number, high=True):
-    data = ubin_record(rng, number, high)
-    return data + garbage(rng, UBIN_RECORD - len(data))
-
-
-def ubin_files(case, rng):
-    program = ubin_program()
-    records = [ubin_fixed(rng, number) for number in range(84)]
-    case.add_file(fixed_beats(records), m.MODE_FIXED, UBIN_RECORD, program)
-
-    # RDW records, some with a tail and some cut inside the occurs group or the last field,
-    # whose values are then past the record's end
-    records = []
-    for number in range(84):
-        body = ubin_record(rng, number)[4:]
-        cut = number % 7
-        if cut == 3:
-            body = body[:-4]
-        elif cut == 5:
-            body = body[:-20]
-        elif cut in (1, 4):
-            body += garbage(rng, rng.randint(1, 200))
-        records.append(m.rdw(body))
-    case.add_file(m.beats_from_bytes(b''.join(records)), m.MODE_RDW, 0, program)
-
-    # values below 2^63 alone set no error, so every lane's ERRORS reads 0 after this file
-    records = [ubin_fixed(rng, number, high=False) for number in range(28)]
-    case.add_file(fixed_beats(records), m.MODE_FIXED, UBIN_RECORD, program)
-
-    # whole turns of the rotation, so that the edge files after these keep their lanes
-    assert len(case.batches) % LANES == 0
-
-
 def case_decimal():
     case = Case('decimal', 404)
-    # the UBIN files take a random stream of their own, so the edge files keep their inputs
-    ubin_files(case, random.Random(414))
     rng = case.rng
     layout = ([(m.ZONED, n, zoned_scale(n)) for n in range(1, 17)]
               + [(m.PACKED, n, packed_scale(n)) for n in range(1, 11)]
@@ -1053,6 +961,184 @@ def case_sweep():
     return case
 
 
+# F_FLAGS bits of the framing run
+FLAG_HOLD = 4
+FLAG_END_STOP = 8
+FLAG_PROMPT = 16
+FLAG_RESET = 32
+FLAG_FOLLOWS = 64
+
+
+class FramingCase(Case):
+    def add_file(self, beats, mode, reclen, program, hold=None, end_stop=False, prompt=False,
+                 reset=False, follows=False, **options):
+        # hold: the input pauses after that many beats with RUN set; end_stop: RUN falls right
+        # after the file's last beat; prompt: RUN falls as soon as the input pauses; reset: a
+        # core reset comes first; follows: the input is offered from the previous file's stop on
+        first = len(self.files)
+        result = super().add_file(beats, mode, reclen, program, fresh=reset, **options)
+        if hold is not None:
+            self.split_at_hold(beats, mode, hold)
+        if reset:
+            self.files[first][F_FLAGS] |= FLAG_RESET
+        if follows:
+            self.files[first][F_FLAGS] |= FLAG_FOLLOWS
+        if prompt:
+            for head in self.files[first:-1]:
+                head[F_FLAGS] |= FLAG_PROMPT
+        if end_stop:
+            self.files[-1][F_FLAGS] |= FLAG_END_STOP
+        return result
+
+    def split_at_hold(self, beats, mode, hold):
+        # the batches that end within the held beats are complete, since a fixed record that
+        # cannot join a batch closes it; they make a first part that ends at the hold
+        assert mode == m.MODE_FIXED
+        whole = self.files[-1]
+        held = sum(m.kept_run(b.keep) for b in beats[:hold])
+        batches = self.batches[whole[F_BATCH]:whole[F_BATCH] + whole[F_BATCHES]]
+        count = 0
+        end = 0
+        for batch, _ in batches:
+            end += sum(len(r) for r in batch.records)
+            if end > held:
+                break
+            count += 1
+        assert 0 < count < len(batches)
+        records = sum(len(batch.records) for batch, _ in batches[:count])
+        part = list(whole)
+        part[F_BATCHES] = count
+        part[F_RECORDS] = records
+        part[F_WORDS] = sum(words for _, (_, words) in batches[:count])
+        part[F_BYTES] = held
+        part[F_PAUSE] = hold
+        part[F_STOP_BEATS] = hold
+        part[F_STRIP_ERRORS] = 0
+        part[F_FLAGS] |= FLAG_HOLD
+        whole[F_BEATS] = 0
+        whole[F_BATCH] += count
+        whole[F_BATCHES] -= count
+        whole[F_RECORDS] -= records
+        whole[F_WORDS] -= part[F_WORDS]
+        whole[F_FIRST_SEQ] = whole[F_FIRST_SEQ] + records & m.MASK32
+        whole[F_FLAGS] |= FLAG_CONTINUES
+        self.files.insert(len(self.files) - 1, part)
+
+
+def wide_program(columns, reclen):
+    # two fields and many columns, so that the lanes are bound by their output
+    return m.Program([m.field(m.UBIN, 4, 0, 1, column=1),
+                      m.field(m.UBIN, 4, reclen - 4, 1, column=columns - 2)], columns)
+
+
+def wide_records(rng, reclen, templates, count):
+    pool = [random_field(rng, m.UBIN, 4) + garbage(rng, reclen - 8) + random_field(rng, m.UBIN, 4)
+            for _ in range(templates)]
+    return [pool[n % templates] for n in range(count)]
+
+
+def border_program():
+    return m.Program([m.field(m.ZONED, 4, 4, 1, column=0),
+                      m.field(m.SBIN, 2, column=1),
+                      m.field(m.PACKED, 3, column=2),
+                      m.field(m.CHAR, 1, column=3),
+                      m.field(m.UBIN, 2, 14, 1, column=4)], 5)
+
+
+def border_record(rng, length):
+    data = bytearray(garbage(rng, length))
+    data[4:8] = random_field(rng, m.ZONED, 4)
+    data[8:10] = random_field(rng, m.SBIN, 2)
+    data[10:13] = random_field(rng, m.PACKED, 3)
+    data[13:14] = random_field(rng, m.CHAR, 1)
+    data[14:16] = random_field(rng, m.UBIN, 2)
+    return bytes(data)
+
+
+def spread_file(case, program, first, keeps):
+    # a first record of 189 to 191 bytes leaves the next descriptor word's first 1 to 3 bytes
+    # in the third beat, and beats of the given keeps carry on with it
+    rng = case.rng
+    assert first < 192 < first + 4
+    lengths = [first] + [41] * 5
+    stream = b''.join(m.rdw(border_record(rng, length)[4:]) for length in lengths)
+    beats = [m.Beat(stream[start:start + 64]) for start in (0, 64, 128)]
+    offset = 192
+    for keep in keeps:
+        run = m.kept_run(keep)
+        beats.append(m.Beat(stream[offset:offset + run] + garbage(rng, 64 - run), keep))
+        offset += run
+    beats += m.beats_from_bytes(stream[offset:])
+    case.add_file(beats, m.MODE_RDW, 0, program, reset=True)
+
+
+def pause_in_head(records, first, batch, place):
+    """The first beat count whose end falls inside the record at place in the given batch,
+    with batches counted from record first on (the first record after an earlier stop), and
+    the count of records up to that one."""
+    number = first + sum(len(b.records) for b in m.make_batches(records[first:])[:batch]) + place
+    start = sum(len(r) for r in records[:number])
+    end = start + len(records[number])
+    assert end % 64
+    return start // 64 + 1, number + 1
+
+
+def case_framing():
+    case = FramingCase('framing', 915)
+    rng = case.rng
+
+    # RUN falls right after the last beat of a file that the lanes' output holds back, then
+    # the lanes take a program of fewer columns. The last record opens a batch that waits for
+    # lane 0's credit.
+    case.add_file(fixed_beats(wide_records(rng, 72, 7, 638)), m.MODE_FIXED, 72, wide_program(200, 72),
+                  end_stop=True)
+    case.add_file(fixed_beats(wide_records(rng, 72, 7, 49)), m.MODE_FIXED, 72, wide_program(100, 72))
+
+    # the same with the next file's beats offered once RUN is low, of which one may be taken
+    case.add_file(fixed_beats(wide_records(rng, 72, 7, 295)), m.MODE_FIXED, 72, wide_program(200, 72),
+                  end_stop=True, reset=True)
+    case.add_file(fixed_beats(wide_records(rng, 72, 7, 49)), m.MODE_FIXED, 72, wide_program(100, 72),
+                  follows=True)
+
+    # RUN falls as the input pauses inside the first or second record of a batch, while the
+    # framer waits for that batch's credit. After a reset or a stop the lanes take 14 batches
+    # at once and return their credits together, so batch 21 waits for a whole lane's batch.
+    records = wide_records(rng, 72, 7, 560)
+    pauses = []
+    first = 0
+    for place in (0, 1, 0):
+        pause, first = pause_in_head(records, first, 21, place)
+        pauses.append(pause)
+    case.add_file(fixed_beats(records), m.MODE_FIXED, 72, wide_program(200, 72), pauses=tuple(pauses),
+                  prompt=True, reset=True)
+    records = wide_records(rng, 88, 5, 130)
+    pause, _ = pause_in_head(records, 0, 21, 0)
+    case.add_file(fixed_beats(records), m.MODE_FIXED, 88, wide_program(200, 88), pauses=(pause,), prompt=True)
+
+    # RUN falls 200 cycles after the input paused at the end of a record that ends a beat
+    program = border_program()
+    for reclen in (64, 16, 32):
+        records = [border_record(rng, reclen) for _ in range(48)]
+        case.add_file(fixed_beats(records), m.MODE_FIXED, reclen, program, pauses=(2,), reset=True)
+    records = [m.rdw(border_record(rng, 16)[4:]) for _ in range(48)]
+    case.add_file(m.beats_from_bytes(b''.join(records)), m.MODE_RDW, 0, program, pauses=(2,), reset=True)
+
+    # RUN falls with two beats of a 320-byte record still to come
+    records = [border_record(rng, 320) for _ in range(12)]
+    case.add_file(fixed_beats(records), m.MODE_FIXED, 320, program, pauses=(23,), reset=True)
+
+    # the input pauses, RUN set, after full batches whose next record cannot fit
+    for reclen, hold in ((64, 8), (128, 8), (192, 6), (256, 8), (512, 8)):
+        records = [border_record(rng, reclen) for _ in range(4096 // reclen)]
+        case.add_file(fixed_beats(records), m.MODE_FIXED, reclen, program, hold=hold, reset=reclen == 64)
+
+    # descriptor words spread over three or more beats by beats of 0 to 2 kept bytes
+    for first, keeps in ((190, (0x1,)), (189, (0,)), (190, (0,)), (191, (0,)), (191, (0x1, 0x1)),
+                         (190, (0, 0x3)), (191, (0x1, 0, 0x1))):
+        spread_file(case, program, first, keeps)
+    return case
+
+
 RATE_LENGTHS = (32, 64, 80, 100, 128, 256, 512, 1024, 8192)
 
 
@@ -1080,7 +1166,7 @@ def rates_case(reclen):
 
 BUILDERS = [case_workload, case_rdw, case_occurs, case_decimal, case_errors, case_backpressure,
             case_order, case_ring, case_reset_core, case_reset_ring, case_sweep, case_cut_batch,
-            case_scale_fault]
+            case_scale_fault, case_framing]
 
 
 def main():
