@@ -377,3 +377,66 @@ release 1.3's sign-off, not from a reading of the plan.
        ``RDW``. The RTL does not change.
      - ``errors``; sign-off's mutant check at both levels (run
        ``tb-01-ring-replay``)
+
+Findings of release 1.4's framer and hand-off
+---------------------------------------------
+
+These rows came from fault reports on release 1.4, not from a reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-23
+     - Seven lanes of 200 columns, 638 fixed records of 72 bytes, RUN cleared
+       right after the file's last beat while the framer waited for a credit:
+       STATUS.IDLE read 1 with record 637 still in the framer, and after the
+       next program was loaded it came out with 100 columns. A stop found no
+       record in progress and ended at once, leaving the head and spare beats.
+     - high
+     - Beats taken while RUN is low are marked. Once RUN is low the framer
+       looks at its head and deals every record that starts in a beat taken
+       before, waiting for the credits that this needs, and the stop
+       completes only when that look finds none.
+     - ``framing`` (a stop after the file's last beat and four stops in
+       mid-file)
+   * - DR-24
+     - Two full beats of 64-byte records, then a host pause and RUN cleared:
+       STATUS.IDLE never read 1 and ``rec_tready`` stayed high, because a
+       record that ends with its beat completed only when the next beat
+       arrived. Eight 64-byte records filling a batch, then a pause: no word
+       came out, since the batch closed only when the next record opened one.
+     - high
+     - Such a record completes in the next cycle whether or not a beat is
+       waiting, and a fixed batch closes when its last record completes and
+       the next cannot fit. ``rec_tready`` follows whether the record in
+       progress still needs bytes not yet taken.
+     - ``framing`` (records of 16, 32 and 64 bytes and RDW records of 16
+       bytes at a pause and a stop; full batches of 64 to 512 bytes; a
+       320-byte record at a stop)
+   * - DR-25
+     - An RDW file with a 190-byte record and then 41-byte records, the
+       fourth beat holding one kept byte (the next RDW's third byte): ERRORS
+       read 0x6 and only the first record came out, because the descriptor
+       word was put together from two beats at most.
+     - medium
+     - The head takes the spare's kept bytes behind its own last bytes until
+       the descriptor word is whole, over as many short beats as there are.
+     - ``framing`` (seven forms with ``rec_tkeep`` 0, 0x1 and 0x3 after 189
+       to 191 bytes)
+   * - DR-26
+     - The hand-off's constraint files began with a ``source`` of a file of
+       this team's sign-off installation and set every port budget through
+       a procedure that gives a reference pin only when a flow variable is
+       set. Read alone they stopped at the first line, or timed the budgets
+       from the clock's pin, about 0.5 ns away from the registers' arrival.
+     - medium
+     - ``make handoff`` writes each mode's constraints with the reference pin
+       resolved on the final layout and named in the file, and no ``source``.
+     - ``make handoff-sdc-check`` at both levels (seen to fail on the
+       budgets counted from the clock's pin)
