@@ -135,17 +135,18 @@ long record is limited by its side of the framer. A write into a side's queue
 needs two free entries, and the queue passes its first beat on two cycles after
 the write, so a record that starts on an empty side streams in at 64 bytes per
 cycle for its first 14 input beats (896 bytes). Each later beat takes two
-cycles. The next record, on the other side, waits one more cycle, because the
-batch just ended holds the framer until its full side has room. A record of
-``L`` bytes, a multiple of 64 and at least 896, therefore takes ``L / 32 - 13``
+cycles. The record completes in the cycle of its last beat, and the next record,
+on the other side, takes its first beat in the cycle after. A record of ``L``
+bytes, a multiple of 64 and at least 896, therefore takes ``L / 32 - 14``
 cycles. With an odd ``LANES``, the rotation sends two batches in a row to the
-west side where it wraps from lane 3 to lane 0. The second of them finds its
-queue full, which costs 13 more cycles in each turn of ``LANES`` records. For 7
-lanes the input takes ``7 x L / (7 x L / 32 - 78)`` bytes per cycle, which falls
-below the lanes' 56 for records longer than 832 bytes. With an even ``LANES`` it
-is ``32 x L / (L - 416)``.
+west side where it wraps from lane 3 to lane 0. The second of them waits a cycle
+for room in the queue that the first left full, and each of its beats takes two
+cycles, ``L / 32`` cycles in all, which costs 14 more cycles in each turn of
+``LANES`` records. For 7 lanes the input takes ``7 x L / (7 x L / 32 - 84)``
+bytes per cycle, which falls below the lanes' 56 for records longer than 896
+bytes. With an even ``LANES`` it is ``32 x L / (L - 448)``.
 
-The measured rates below come from ``scripts/rates.sh`` at commit ``f4ae289``
+The measured rates below come from ``scripts/rates.sh`` at commit ``f70f9dc``
 with LANES = 7 (the 296-byte layout also at 6 and 8 lanes):
 
 =================  ===========  ==========  ===============================================
@@ -154,14 +155,14 @@ Record length      Predicted    Measured    Limit
 32                 32           31.71       One record boundary per input beat
 64, 80, 128, 256   56           55.79 to    Lanes
                                 56.05
-100                53.8         53.87       13 fields of 100 bytes: 7.7 bytes per lane cycle
-296                56           56.00       Lanes (6 lanes: 47.98, 8 lanes: 64.00)
+100                53.8         53.84       13 fields of 100 bytes: 7.7 bytes per lane cycle
+296                56           56.00       Lanes (6 lanes: 47.97, 8 lanes: 64.00)
 512                56           56.14       Lanes
-1,024              49.1         49.10       Side queue and side bus, rotation wrap
-8,192              33.5         33.47       Side queue and side bus, rotation wrap
+1,024              51.2         51.20       Side queue and side bus, rotation wrap
+8,192              33.6         33.59       Side queue and side bus, rotation wrap
 =================  ===========  ==========  ===============================================
 
-Run ``rtl-02-long-record-rate`` counts the cycles lost at 1,024 bytes and
+Run ``rtl-03-long-record-rate`` counts the cycles lost at 1,024 bytes and
 measures further lengths from 576 to 4,096 bytes. Records of RDW files have the
 same limits. A layout with occurs groups spends one extra cycle per group
 header, and an occurs-depending-on group waits for its count. When a batch's
