@@ -156,9 +156,27 @@ FORCE:
 HANDOFF_DIR = $(WORK)/handoff
 HANDOFF_CORNERS = slow:SS typical:TT fast:FF
 
+# the hand-off constraints are the flow's as sign-off reads them after the tree, written with each
+# port budget's reference pin named, so that they read alone (scripts/handoff_sdc.py)
+# sta loads every corner: the kit's cells as the flow's configuration lists them, then the level's
+# blocks, the lane's memories or the strip's lanes by the views that the strip was laid out on
+flow_value = $(filter-out $(1):,$(shell MAKEFLAGS= $(ORFS_BASE) print-$(1)))
+corner_flow = $(firstword $(subst :, ,$(1)))
+corner_kit = $(lastword $(subst :, ,$(1)))
+KIT_LIBERTY_slow = WC_NLDM_LIB_FILES
+KIT_LIBERTY_typical = TC_NLDM_LIB_FILES
+KIT_LIBERTY_fast = BC_NLDM_LIB_FILES
+block_liberty_crs_lane = $(call flow_value,ADDITIONAL_LIBS)
+block_liberty_crs_top = $(LANE_RESULTS)/crs_lane_$(1).lib
+sdc_liberty = $(foreach pair,$(HANDOFF_CORNERS),--liberty $(call corner_kit,$(pair))='$(strip \
+	$(call flow_value,$(KIT_LIBERTY_$(call corner_flow,$(pair)))) $(call block_liberty_$(1),$(call corner_flow,$(pair))))')
+HANDOFF_SDC = python3 $(PROJECT_DIR)/scripts/handoff_sdc.py
+
 .PHONY: handoff handoff-level
+# the lane's are those of the lane that the strip holds, with the ECO
 handoff:
-	$(MAKE) --no-print-directory handoff-level LEVEL=crs_lane
+	$(MAKE) --no-print-directory eco-layout
+	$(call copy_handoff,crs_lane,$(LANE_ECO_RESULTS),$(BUILD)/crs_lane/handoff)
 	$(MAKE) --no-print-directory handoff-level LEVEL=crs_top
 
 # the views of level $(1) in folder $(2), copied to folder $(3)
@@ -171,8 +189,9 @@ define copy_handoff
 	  $(3)/$(1)_$(lastword $(subst :, ,$(pair))).lib;)
 	cp $(2)/6_final.v $(3)/$(1).v
 	cp $(2)/6_final.spef $(3)/$(1).spef
-	cp $(PROJECT_DIR)/constraints/$(1).sdc $(3)/$(1)_func.sdc
-	cp $(PROJECT_DIR)/constraints/$(1)_shift.sdc $(3)/$(1)_shift.sdc
+	$(HANDOFF_SDC) write --design $(1) --netlist $(2)/6_final.v --spef $(2)/6_final.spef $(call sdc_liberty,$(1)) \
+	  --mode func=$(PROJECT_DIR)/constraints/$(1).sdc --mode shift=$(PROJECT_DIR)/constraints/$(1)_shift.sdc \
+	  --out $(3) --work $(3)_sdc
 	cd $(3) && sha256sum * > SHA256SUMS
 	ls -l $(3)
 endef
@@ -181,6 +200,32 @@ handoff-level: $(RESULTS)/6_final.gds
 	if [ "$$(cat $(RESULTS)/views.stage 2>/dev/null)" != 6_final ]; then rm -f $(RESULTS)/$(LEVEL).lef; fi
 	$(MAKE) --no-print-directory views LEVEL=$(LEVEL) VIEW_STAGE=6_final
 	$(call copy_handoff,$(LEVEL),$(RESULTS),$(HANDOFF_DIR))
+
+# the hand-off constraints of a level read alone in sta, against the flow's read as sign-off reads
+# them, one session a corner: the worst setup and hold slack of each port group and of the register
+# paths must agree within the tolerance, since the hand-off names one reference pin for the three
+# corners where sign-off finds one at each
+HANDOFF_SDC_TOLERANCE_PS = 2
+HANDOFF_SDC_MODES = func=$(PROJECT_DIR)/constraints/$(LEVEL).sdc,$(HANDOFF_DIR)/$(LEVEL)_func.sdc \
+	shift=$(PROJECT_DIR)/constraints/$(LEVEL)_shift.sdc,$(HANDOFF_DIR)/$(LEVEL)_shift.sdc
+HANDOFF_SDC_WORK = $(WORK)/handoff_sdc_check
+
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+handoff-sdc-check:
+	mkdir -p $(HANDOFF_SDC_WORK)
+	$(HANDOFF_SDC) check --design $(LEVEL) --netlist $(HANDOFF_DIR)/$(LEVEL).v --spef $(HANDOFF_DIR)/$(LEVEL).spef \
+	$(call sdc_liberty,$(LEVEL)) $(addprefix --mode ,$(HANDOFF_SDC_MODES)) \
+	--tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --work $(HANDOFF_SDC_WORK) | tee $(HANDOFF_SDC_WORK)/check.log
+
+# the bad input is the lane's functional constraints without the helper, with propagated clocks and
+# the budgets counted from the clock's source, which the check must fail on the port groups
+HANDOFF_SDC_BAD_WORK = $(BUILD)/crs_lane/handoff_sdc_bad
+handoff-sdc-check-bad:
+	mkdir -p $(HANDOFF_SDC_BAD_WORK)
+	! $(MAKE) --no-print-directory handoff-sdc-check LEVEL=crs_lane HANDOFF_SDC_WORK=$(HANDOFF_SDC_BAD_WORK) \
+	HANDOFF_SDC_MODES=func=$(PROJECT_DIR)/constraints/crs_lane.sdc,$(PROJECT_DIR)/tests/cases/crs_lane_clock_source.sdc \
+	2>&1 | tee $(HANDOFF_SDC_BAD_WORK)/bad.log
+	grep -q "func inputs core_clk SS setup: the hand-off's slack .* differs" $(HANDOFF_SDC_BAD_WORK)/bad.log
 
 
 # equivalence of the last netlist of placement against the source

@@ -33,13 +33,22 @@ driving cells, so the fast view carries the fast corner's delays. The kit has on
 of extraction rules, so one SPEF serves the three corners. Paths through the SRAMs rest
 on their typical-only views, so the timing of those paths is an estimate at SS and FF.
 
-The design with the 8-byte UBIN change (:doc:`interface`, "Conversion") differs from
-release 1.3 inside the lane alone: four cells and the routes of their 14 nets. ``make
-eco-handoff`` writes its views, in the same files, to
-``build/eco/ubin_overflow/handoff/crs_lane`` and ``.../crs_top``. The strip's netlist,
-extraction and abstract are those of release 1.3, and so is the lane's abstract. The
-lane's netlist, extraction, GDS and Liberty views are new, and so are the strip's GDS,
-which merges the changed lane, and its Liberty views, which read the lane's.
+The constraint files are SDC in Tcl, one file a mode for all three corners, and source
+no other file. Each holds the level's constraints of its mode as sign-off timed them:
+clocks propagated, the mode's case analysis, exceptions, drivers and loads, and every
+port budget set with ``-reference_pin``, so that it counts from the clock's arrival at
+the level's registers (see Clocks), not from the clock's pin. The reference pin of a
+clock is the clock pin of the rising-edge register whose arrival, midway between early
+and late, lies nearest the mean of all the clock's registers at SS, TT and FF together:
+its largest distance of the three is the least. It is named in the file and changes
+with the layout. Sign-off takes the pin nearest the mean at each corner alone, so port
+slacks timed with these files differ from sign-off's by up to 2 ps; ``make
+handoff-sdc-check`` holds every port group to that.
+
+The lane in these views is release 1.3's layout with the 8-byte UBIN change
+(:doc:`interface`, "Conversion") made as an ECO: four cells and the routes of their 14
+nets, with the abstract unchanged. The strip is laid out over that lane, so its
+netlist, extraction and timing views read the changed lane's.
 
 Outline and pins
 ----------------
