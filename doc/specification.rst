@@ -208,9 +208,9 @@ partition's view gives. The other 40 ps cover the difference between the view's
 latency and the routed partition's, and the trunk's wire. The longest trunk branch
 runs from the north center to lane 0's clock pin, about 494 um along the strip and
 70 um down, against 578 um in the first pass, whose strip measured 87.8 ps
-(``make skew``, run ``top-22-signoff``). The released strip measures 70.3 ps at SS,
-54.3 ps at TT and 45.3 ps at FF, and the clock pins within each lane spread over 51.2 ps at SS (run
-``release-07-signoff``).
+(``make skew``, run ``top-22-signoff``). The released strip measures 84.6 ps at SS,
+57.3 ps at TT and 46.9 ps at FF, and the clock pins within each lane spread over 51.2 ps at SS (run
+``release-09-signoff``).
 
 Before the tree is built, placement times every core clock sink at the routed tree's
 mean insertion delay, each clock gate's clock pin its median advance ahead of that,

@@ -109,3 +109,9 @@ release-08-signoff,71bf083,crs_lane,signoff,81.2,0.0,13.3,n/a,0,4935.4,26423
 release-08-signoff,71bf083,crs_top,signoff,134.3,0.0,12.3,n/a,0,13484.8,49218
 release-08-signoff,7e81727,crs_lane,eco_signoff,81.3,0.0,13.3,n/a,0,4936.0,26427
 release-08-signoff,7e81727,crs_top,eco_signoff,134.3,0.0,12.3,n/a,0,13484.8,49218
+lane-12-chain-end,eb3cbcd,crs_lane,6_final,-128.1,-203.3,n/a,n/a,0,n/a,n/a
+lane-12-chain-end,985a350,crs_lane,signoff,77.6,0.0,12.0,n/a,0,4997.4,26545
+lane-12-chain-end,985a350+one memory a leaf,crs_lane,signoff_partial,18.1,0.0,11.9,n/a,0,n/a,n/a
+release-09-signoff,dbbcc17,crs_lane,signoff,81.2,0.0,13.3,n/a,0,4935.4,26423
+release-09-signoff,dbbcc17,crs_lane,eco_signoff,81.3,0.0,13.3,n/a,0,4936.0,26545
+release-09-signoff,dbbcc17,crs_top,signoff,109.1,0.0,11.8,n/a,0,13368.7,49340
