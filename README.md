@@ -11,103 +11,100 @@ field walker, extractor, decimal converter and column writer around seven SRAMs.
 
 ![Routed strip](runs/top_routed.png)
 
-Release 1.4 is commit `7e81727` (run `runs/release-08-signoff.rst`). It is release
-1.3 with one functional change, made as an ECO on release 1.3's routed lane: an
-8-byte UBIN whose top bit is set is now an overflow. A clean clone, with the locked
-files beside it, rebuilt release 1.3 with SIGNOFF PASS at `crs_lane` and `crs_top`
-and the same figures as its own release run, then applied the ECO: SIGNOFF PASS at
-`crs_lane` and at `crs_top` with the changed lane, and both also passed `signoff run
---release`. The changed lane is proved equal to the changed RTL, and the testbench
-now catches the mutant of the ring reset synchronizer that release 1.3 left
-(`runs/tb-01-ring-replay.rst`). One of the project's own targets is still missed and
-stands in `signoff/pending`: the long-net correlation at both levels. Since that
-script of `make signoff` fails, the design is **not signed off**. Release 1.3 was
-commit `8d982e1` (`runs/release-07-signoff.rst`), release 1.2 commit `3ff73aa`
-(`runs/release-06-signoff.rst`), release 1.1 commit `fc77705`
-(`runs/release-05-signoff.rst`) and release 1.0 commit `bee1b96`
-(`runs/release-02-signoff.rst`).
+Release 1.5 is commit `597b5b1` (run `runs/release-09-signoff.rst`, whose layouts and
+sign-off ran on `dbbcc17`; the commits between change only the hand-off's make rules and
+scripts). Its strip is laid
+out anew over release 1.4's lane, with a framer that deals every record taken before a
+stop, completes a record that ends with its beat and closes a full fixed batch without
+waiting for the next beat, and puts together a record descriptor word spread by short
+beats. Its hand-off constraints now read alone in a standard STA. A clean clone, with the
+locked files beside it, rebuilt both levels and gave SIGNOFF PASS at `crs_lane`,
+`crs_lane_ubin_overflow` and `crs_top_ubin_overflow`, and `signoff run --release` passed on the changed lane (30 passed). On the strip,
+the first `--release` run failed only the four checks that read the synthesized netlist,
+which `make handoff`, running beside it, was writing again at the time (the same checks passed
+in the strip's sign-off run); a second `--release` run of the strip had not finished when this was
+written, so that verdict stays open. Two of the project's own
+targets are missed and stand in `signoff/pending`: the long-net correlation at both levels,
+and the strip's flat hold at FF on one record input (-1.16 ps). Since those scripts of `make
+signoff` fail, the design is **not signed off**. Release 1.4 was commit `7e81727`
+(`runs/release-08-signoff.rst`), release 1.3 commit `8d982e1`, release 1.2 `3ff73aa`, 1.1
+`fc77705` and 1.0 `bee1b96`.
 
-The RTL was frozen at commit `0da8fbc`. Two changes followed, each with its
-reason in its commit: the reset synchronizers' scan bypass as kept cells
-(`59ddaed`, from sign-off's crossing report) and the lane's converter built
-without its unreachable program check (`88e987c`, from a surviving mutant).
-
-After release 1.3 the rule for 8-byte UBIN fields changed: one whose top bit is
-set is now an overflow (`doc/interface.rst`, Conversion). The change is made as
-an ECO on release 1.3's routed lane, so both designs build from one checkout:
+The RTL was frozen at commit `0da8fbc`. Three changes followed, each with its reason in its
+commit: the reset synchronizers' scan bypass as kept cells (`59ddaed`, from sign-off's
+crossing report), the lane's converter built without its unreachable program check
+(`88e987c`, from a surviving mutant) and the framer's repairs (`f70f9dc`, from fault
+reports, with the testbench's `framing` run). The rule that an 8-byte UBIN whose top bit is
+set is an overflow is made as an ECO on release 1.3's routed lane; the lane laid out anew
+from RTL with the rule routed worse in four of four layouts (`runs/lane-12-chain-end.rst`),
+so the ECO stays:
 
 | Layout | RTL | Built by | Sign-off configuration |
 |---|---|---|---|
 | `crs_lane`, release 1.3 | `rtl/` | `make final views LEVEL=crs_lane` | `signoff/crs_lane.toml` |
-| `crs_top`, release 1.3 | `rtl/` | `make final LEVEL=crs_top` | `signoff/crs_top.toml` |
-| `crs_lane` with the ECO | `rtl/` with `eco/ubin_overflow/change.patch` | `make eco-layout`, four gates added to the routed lane of release 1.3 | `signoff/crs_lane_ubin_overflow.toml` |
-| `crs_top` with the ECO's lanes | as above for the lanes | `make eco-top`, release 1.3's strip with a GDS that merges the changed lane | `signoff/crs_top_ubin_overflow.toml` |
+| `crs_lane` with the ECO, in the strip | `rtl/` with `eco/ubin_overflow/change.patch` | `make eco-layout`, four gates added to the routed lane above | `signoff/crs_lane_ubin_overflow.toml` |
+| `crs_top` | `rtl/`, over the lane with the ECO | `make final LEVEL=crs_top` | `signoff/crs_top_ubin_overflow.toml` |
 
-The patch holds the change's RTL, model, generator, cases and testbench checks,
-and `make eco-source` applies it to a copy in `build/eco/ubin_overflow/source/`.
-The ECO's scripts find their registers and nets by name, put the new cells in
-free sites beside their logic and route only their nets
-(`runs/eco-01-ubin-overflow.rst`).
+The patch holds the change's RTL, model, generator, cases and testbench checks, and `make
+eco-source` applies it to a copy in `build/eco/ubin_overflow/source/`. The ECO's scripts find
+their registers and nets by name, put the new cells in free sites beside their logic and
+route only their nets (`runs/eco-01-ubin-overflow.rst`). `signoff/crs_top.toml` holds the
+strip's RTL with release 1.3's lane, for the function and early checks of every landing.
+Release 1.4 kept release 1.3's strip and merged the changed lane into its GDS; those steps
+are in `eco/ubin_overflow/strip.mk`, which make no longer includes and which runs at commit
+`7e81727`.
 
 ## Targets and results
 
-Figures are from the release run of release 1.4 (`runs/release-08-signoff.rst`), the
-design with the ECO, at SS with the extracted parasitics unless stated. The stage
-slack is that of release 1.3's full layout, on which the ECO adds no stage. Paths
-that touch the SRAMs, and the power and drop, rest on the SRAMs' typical-only views
-and are estimates.
+Figures are from the release run of release 1.5 (`runs/release-09-signoff.rst`), at SS with
+the extracted parasitics unless stated; the lane's are those of the lane with the ECO, and
+its stage slack is that of release 1.3's full layout, on which the ECO adds no stage. Paths
+that touch the SRAMs, and the power and drop, rest on the SRAMs' typical-only views and are
+estimates.
 
 | Target | Limit | crs_lane | crs_top | State |
 |---|---|---|---|---|
-| Core clock 1.0 GHz, setup at SS | 0 ps | +81.3 ps | +134.3 ps | met |
-| Hold (FF) | 0 ps | +13.3 ps | +12.3 ps | met |
-| Core skew through the hierarchy | 100 ps | | 70.3 ps (flat, SS) | met |
-| Static IR drop, per rail | 0.5% partition, 2.5% top | 0.35% / 0.45%, fed at the strip's stacks | 0.52% / 0.51% | met |
-| Stage slack against routed, worst 100 endpoints | 20 ps | -32.4 / 5.1 / 8.3 ps | -6.2 / -63.8 / -35.0 ps | met |
-| Long nets within 20% of extraction | 95% | 89.05% | 85.85% | pending |
-| Layer medians within 10% of extraction | 10% | worst -3.6% | worst 4.9% | met |
-| SLVT share | 25% | 4.59% | 4.70% | met |
+| Core clock 1.0 GHz, setup at SS | 0 ps | +81.3 ps | +109.1 ps | met |
+| Hold (FF) | 0 ps | +13.3 ps | +11.8 ps | met |
+| Flat hold of the strip (FF) | 0 ps | | -1.16 ps, `rec_tdata[9]` | pending |
+| Core skew through the hierarchy | 100 ps | | 84.6 ps (flat, SS) | met |
+| Static IR drop, per rail | 0.5% partition, 2.5% top | 0.35% / 0.45%, fed at the strip's stacks | 0.44% / 0.62% | met |
+| Stage slack against routed, worst 100 endpoints | 20 ps | -32.4 / 5.1 / 8.3 ps | -12.5 / -41.3 / -15.6 ps | met |
+| Long nets within 20% of extraction | 95% | 89.05% | 84.84% | pending |
+| Layer medians within 10% of extraction | 10% | worst -3.6% | worst 6.8% | met |
+| SLVT share | 25% | 4.59% | 4.79% | met |
 | Partition utilization, top channels | 52%, 12 um | 49.09% | 11.904 um | met |
-| Top placement independent of the seed | 3 seeds within 20 ps | | 0.2 ps (`runs/top-28-hold-latency.rst`) | met |
-| Sign-off | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | met |
+| Throughput, workload | 55.1 bytes per cycle | | 56.00 | met |
+| Sign-off | SIGNOFF PASS | PASS, also `--release` | PASS (`--release` open) | met |
 
-Release 1.3 against release 1.4, from the same run (release 1.3's figures equal
-those of its own release run):
+Release 1.4 against release 1.5, the lane being the same layout:
 
-| Figure | Lane, 1.3 | Lane, 1.4 | Top, 1.3 | Top, 1.4 |
-|---|---|---|---|---|
-| Cells added, resized, removed, moved by the ECO | | 4, 0, 0, 0 | | none |
-| Nets rerouted by the ECO | | 14 | | none |
-| Setup at SS | +81.2 ps | +81.3 ps | +134.3 ps | +134.3 ps |
-| Hold at FF | +13.3 ps | +13.3 ps | +12.3 ps | +12.3 ps |
-| Cell area | 4,935.4 um² | 4,936.0 um² | 13,484.8 um² | 13,484.8 um² |
-| Power at SS, memories and the top's lanes included | 50.23 mW | 50.19 mW | 371.14 mW | 370.63 mW |
-| Layout time at 8 threads | 99 s | 28 s (ECO steps) | 156 s | 25 s (GDS merge) |
+| Figure | Top, 1.4 | Top, 1.5 |
+|---|---|---|
+| Setup at SS | +134.3 ps | +109.1 ps |
+| Hold at FF | +12.3 ps | +11.8 ps |
+| Flat setup (SS), flat hold (FF) | +70.8 ps, +2.53 ps | +70.81 ps, -1.16 ps |
+| Core skew at SS | 70.3 ps | 84.6 ps |
+| Cell area | 13,484.8 um² | 13,368.7 um² |
+| Power at SS, lanes included | 370.63 mW | 371.24 mW |
+| Long nets within 20% | 85.85% | 84.84% |
+| 1,024-byte records | 49.10 bytes per cycle | 51.20 bytes per cycle |
 
-The two designs' power comes from different workload runs, since the changed cases
-make some of the workload's words null; it is no measure of the four cells. The
-top's leakage rose in release 1.3 with its larger placement margin, which made more
-cells SLVT; it is not recovered. Release 1.2 against 1.3 is in
-`runs/release-07-signoff.rst`.
-
-Open items stand in `signoff/pending`. The stage margins and placement latencies
-are derived from the routed layout (`make margins`, `runs/margins-01-derived.rst`),
-and placement repairs hold at the tree's FF latencies
-(`runs/top-28-hold-latency.rst`). The lane is fed where the strip feeds it
-(`runs/lane-10-feeds.rst`).
+Open items stand in `signoff/pending`. The stage margins and placement latencies are
+derived from the routed layout (`make margins`, `runs/margins-01-derived.rst`), and placement
+repairs hold at the tree's FF latencies (`runs/top-28-hold-latency.rst`). The lane is fed
+where the strip feeds it (`runs/lane-10-feeds.rst`).
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: unit benches, sign-off's function checks and coverage at both levels, the lane flow through global placement with its checks and equivalence, sign-off's early checks, and the self-tests of the project's own scripts |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the project's measurements and simulations, then the ECO's steps on those layouts |
-| `make signoff-eco` | The ECO's steps of `make signoff` alone, on the layouts that an earlier run left |
+| `make signoff` | Rebuilds release 1.3's lane, the ECO on it and the strip over it to GDS, runs the sign-off command on each and the project's measurements and simulations |
 | `make eco-source`, `make eco-bench`, `make eco-bench-released` | The changed copy of the sources, its testbench runs, and the same runs on release 1.3's RTL, which must fail on the changed 8-byte UBIN words |
-| `make eco-layout`, `make eco-synth`, `make eco-top` | The ECO on the routed lane (edit, route, repair, final stage, GDS, views, a make target each), the changed RTL synthesized, and the strip's GDS with the changed lane |
-| `make eco-handoff` | Hand-off views of the changed lane and of the strip with it in `build/eco/ubin_overflow/handoff`, as `make handoff` writes them |
+| `make eco-layout`, `make eco-synth` | The ECO on the routed lane (edit, route, repair, final stage, GDS, views, a make target each) and the changed RTL synthesized |
 | `make eco-equivalence-released` | Sign-off's equivalence of the changed lane against release 1.3's netlist, which must fail on the overflow enable alone |
-| `make eco-measure`, `make eco-rc-correlation`, `make eco-flat-timing`, `make eco-scan-shift`, `make eco-four-state` | The project's measurements and simulations on the changed lane and the strip with it |
+| `make eco-measure`, `make eco-rc-correlation`, `make eco-scan-shift`, `make eco-four-state` | The project's measurements and simulations on the changed lane; the strip's targets read the changed lane |
 | `make final LEVEL=crs_lane` | Synthesis to GDS of a level (`crs_lane`, `crs_top`); `place`, `cts`, `grt`, `route` stop earlier |
 | `make views LEVEL=crs_lane` | The partition's abstract and its Liberty views, one corner a session |
 | `make measure LEVEL=...` | Utilization, channels, SLVT share and stage slack against routed |
@@ -122,10 +119,11 @@ and placement repairs hold at the tree's FF latencies
 | `make bench`, `make rates` | The strip testbench's runs; bytes per cycle against record length |
 | `make floorplan-check`, `make floorplan-check-outline` | Floorplan and scan targets on the placed DEF; both outlines against their area goals and the strip's aspect |
 | `make equivalence` | The placed netlist against the RTL |
-| `make handoff` | Hand-off views of both levels in `build/crs_lane/handoff` and `build/crs_top/handoff`: GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF (one set of extraction rules serves all three corners) and the SDC of each mode |
+| `make handoff` | Hand-off views in `build/crs_lane/handoff` (the lane with the ECO) and `build/crs_top/handoff`: GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF (one set of extraction rules serves all three corners) and the SDC of each mode, with each port budget's reference pin named so that it reads alone |
+| `make handoff-sdc-check LEVEL=...`, `make handoff-sdc-check-bad` | Each hand-off SDC read alone in sta against the flow's as sign-off reads it, port group by port group within 2 ps; the bad input counts the budgets from the clock's pin and must fail |
 
 Sign-off is the installed `signoff` command, configured in `signoff/` for each
-level (`signoff run signoff/crs_lane.toml`, then `signoff/crs_top.toml`). Where
+level (`signoff run signoff/crs_lane_ubin_overflow.toml`, then `signoff/crs_top_ubin_overflow.toml`). Where
 the command cannot serve the design, the item stands in `signoff/pending` with a
 reason that starts with 'tool:', and the project's smallest own check stands in.
 No such item is open in this release. The top's DRC does not draw the pins of the
@@ -150,7 +148,7 @@ for their versions and the step each one runs).
 | `flow/` | Per-level flow configuration, hook scripts and the technology set-up generator |
 | `tools/` | Everything specific to the team's tools |
 | `signoff/` | Sign-off configurations, locked limits, the settings that both configurations of a level share (`settings/`) and pending items |
-| `eco/` | The ECO after release 1.3: its patch of the sources, its layout scripts and make rules |
+| `eco/` | The ECO after release 1.3: its patch of the sources, its layout scripts and make rules, and release 1.4's steps for the strip (`strip.mk`, not included) |
 | `designs/` | Design descriptions read by sign-off |
 | `runs/` | Run table, run records and layout pictures |
 | `scripts/` | CI, bench, rate and floorplan-check scripts |
