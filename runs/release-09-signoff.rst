@@ -88,8 +88,10 @@ synthesized netlist. That run started while ``make handoff`` was rebuilding the 
 below), whose synthesis deletes ``build/crs_top/synth/crs_top.v`` before writing it again, so
 ``size``, ``equiv``, ``gatesim`` and ``record`` found no file; the rewritten netlist is byte for
 byte the one that the strip's sign-off passed with. Every other check passed (26). A second
-``--release`` run of the strip, alone, was started at 05:07 UTC; it had not finished when this record was written, so
-the strip's ``--release`` verdict on this layout stays open.
+``--release`` run of the strip, alone, was started at 05:07 UTC; it passed (30 passed, in 48 min 46 s)::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS crs_top_ubin_overflow: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ::
 

@@ -22,8 +22,8 @@ locked files beside it, rebuilt both levels and gave SIGNOFF PASS at `crs_lane`,
 `crs_lane_ubin_overflow` and `crs_top_ubin_overflow`, and `signoff run --release` passed on the changed lane (30 passed). On the strip,
 the first `--release` run failed only the four checks that read the synthesized netlist,
 which `make handoff`, running beside it, was writing again at the time (the same checks passed
-in the strip's sign-off run); a second `--release` run of the strip had not finished when this was
-written, so that verdict stays open. Two of the project's own
+in the strip's sign-off run), and a second `--release` run of the strip, alone, passed (30
+passed). Two of the project's own
 targets are missed and stand in `signoff/pending`: the long-net correlation at both levels,
 and the strip's flat hold at FF on one record input (-1.16 ps). Since those scripts of `make
 signoff` fail, the design is **not signed off**. Release 1.4 was commit `7e81727`
@@ -75,7 +75,7 @@ estimates.
 | SLVT share | 25% | 4.59% | 4.79% | met |
 | Partition utilization, top channels | 52%, 12 um | 49.09% | 11.904 um | met |
 | Throughput, workload | 55.1 bytes per cycle | | 56.00 | met |
-| Sign-off | SIGNOFF PASS | PASS, also `--release` | PASS (`--release` open) | met |
+| Sign-off | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` (second run) | met |
 
 Release 1.4 against release 1.5, the lane being the same layout:
 
