@@ -112,7 +112,9 @@ rest of the file up to its last beat. A file whose last beat ends inside a
 record sets ``ERRORS.TRUNC``, and that partial record is discarded. When the cut
 record would not have joined the open batch (``RECLEN``, or its complete RDW,
 shows that it does not fit), that batch has already been dealt, and the file ends
-with no ``file_end``. A file that ends inside an RDW sets ``ERRORS.TRUNC`` alone.
+with no ``file_end``. So does a file whose cut record or malformed RDW is framed
+after a stop, with no complete record of the file between them, since the stop
+has dealt the open batch. A file that ends inside an RDW sets ``ERRORS.TRUNC`` alone.
 Discarded bytes never reach a lane.
 
 Every complete record gets the next sequence number, a 32-bit count of records
