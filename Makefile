@@ -407,6 +407,18 @@ margins:
 	--slow $(MEASURE_DIR)/arrivals_slow.csv --fast $(MEASURE_DIR)/arrivals_fast.csv \
 	--run $(MARGINS_RUN) --commit $(MARGINS_COMMIT) -o $(MARGINS_OUT)
 
+# mean clock latency of a level's registers at SS and FF; the lane's, on the layout that the strip
+# holds, is the figure that the strip's flow counts into the strip's mean arrival
+LATENCY_RESULTS = $(if $(filter crs_lane,$(LEVEL)),$(LANE_ECO_RESULTS),$(RESULTS))
+
+.PHONY: register-latency
+register-latency:
+	mkdir -p $(MEASURE_DIR)
+	for corner in slow fast; do \
+	  $(ARRIVALS) RESULTS_DIR=$(LATENCY_RESULTS) CORNERS=$$corner ARRIVAL_FILE=$(MEASURE_DIR)/latency_$$corner.csv \
+	  RUN_LOG_NAME_STEM=latency_$$corner | grep '^register_latency:' || exit 1; \
+	done | tee $(MEASURE_DIR)/register-latency.log
+
 # flat timing of the strip, one router session a mode and corner, and the core clock skew across it
 TOP_RESULTS = $(BUILD)/crs_top/results/asap7/crs_top/flow
 FLAT_DIR = $(BUILD)/crs_top/measure/flat

@@ -42,8 +42,12 @@ set_load 5 [all_outputs]
 set core [at_mean_arrival core_clk]
 set stream_inputs [get_ports {rec_tvalid rec_tdata* rec_tkeep* rec_tlast col_tready}]
 set stream_outputs [get_ports {rec_tready col_tvalid col_tdata* col_tkeep* col_tuser* col_tlast}]
+# the flow's tree stage names in STRIP_HOLD_ADVANCE how much earlier the strip's mean arrival, the
+# lanes' registers included, comes at FF than the reference here; flat timing of the strip counts
+# the budgets from there, so the flow repairs the inputs' hold against it
+set hold_advance [expr {[info exists ::env(STRIP_HOLD_ADVANCE)] ? $::env(STRIP_HOLD_ADVANCE) : 0}]
 set_input_delay {*}$core -max 400 $stream_inputs
-set_input_delay {*}$core -min 0 $stream_inputs
+set_input_delay {*}$core -min [expr {-$hold_advance}] $stream_inputs
 set_output_delay {*}$core -max 450 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
@@ -57,7 +61,7 @@ for {set bit 0} {$bit < $ring_bit} {incr bit} {
   lappend core_scan_outputs [get_ports scan_out\[$bit\]]
 }
 set_input_delay {*}$core -max 400 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$core -min [expr {-$hold_advance}] $core_scan_inputs
 set_output_delay {*}$core -max 450 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 

@@ -135,6 +135,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SCAN_REORDER = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
+# the lane's registers and their mean clock latency at SS and FF, midway between early and late, on
+# the lane that the strip holds (make register-latency LEVEL=crs_lane); the tree stage counts them
+# into the strip's mean arrival, from which flat timing takes the inputs' hold reference
+export BLOCK_REGISTER_LATENCY = crs_lane 6967 219.4 127.4
 # about 14,500 of the top's endpoints need hold buffers after the tree, mostly the queues' flop to
 # flop paths at FF; at the default cap of 20 % of the cells the tree stage stopped short and global
 # route added 7,264 more, on the scan outputs among others, where they cost up to 250 ps of setup

@@ -45,10 +45,17 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ 
 set out [open $::env(ARRIVAL_FILE) w]
 puts $out "pin,kind,arrival_ps"
 set written 0
+set registers 0
+set total 0.0
 foreach {pin kind} $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
     error "clock_arrivals: [get_full_name $pin] has no clock arrival"
+  }
+  # registers' mean latency midway between early and late, memories left out, as for port budgets
+  if {$kind eq "register" && ![get_property [$pin instance] is_macro]} {
+    set total [expr {$total + ([get_property $pin arrival_min_rise] + $arrival) / 2.0}]
+    incr registers
   }
   set name [get_full_name $pin]
   if {[string match {*[,"]*} $name]} {
@@ -59,3 +66,6 @@ foreach {pin kind} $sinks {
 }
 close $out
 puts "clock_arrivals: $written sinks of core_clk at the $::env(CORNERS) corner written to $::env(ARRIVAL_FILE)"
+if {$registers} {
+  puts [format "register_latency: %s %d registers %.1f ps" $::env(CORNERS) $registers [expr {$total / $registers}]]
+}

@@ -55,6 +55,40 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+
+# strip's mean arrival
+# flat timing takes the inputs' reference from the mean over every register of the strip; a
+# hardened block's registers count as BLOCK_REGISTER_LATENCY (master, registers, mean latency at SS
+# and FF on its routed layout) after the arrival at its clock pin
+if {[info exists ::env(BLOCK_REGISTER_LATENCY)]} {
+  lassign $::env(BLOCK_REGISTER_LATENCY) block_master block_registers block_slow block_fast
+  set block_latency [dict create slow $block_slow fast $block_fast]
+  set reference [lindex [at_mean_arrival core_clk] end]
+  set sinks [::clock_arrival::sinks core_clk]
+  set blocks [get_cells -filter "ref_name == $block_master"]
+  set advance {}
+  foreach corner {slow fast} {
+    set own [dict get $sinks $corner]
+    set total [tcl::mathop::+ {*}[dict values $own]]
+    set count [dict size $own]
+    foreach cell $blocks {
+      set pin [get_pins -of_objects $cell -filter "name == core_clk"]
+      with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+      if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "cts: no core_clk arrival at [get_full_name $pin]"
+      }
+      set total [expr {$total + $block_registers * (($early + $late) / 2.0 + [dict get $block_latency $corner])}]
+      incr count $block_registers
+    }
+    set mean [expr {$total / $count}]
+    dict set advance $corner [expr {[dict get $own $reference] - $mean}]
+    puts [format "cts: %s strip mean arrival %.1f ps over %d registers, %.1f ps before the reference %s" \
+      $corner $mean $count [dict get $advance $corner] [get_full_name $reference]]
+  }
+  set ::env(STRIP_HOLD_ADVANCE) [format %.1f [expr {max(0.0, [dict get $advance fast])}]]
+  read_sdc $::env(FLOW_SDC_FILE)
+  estimate_parasitics -placement
+}
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
   repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
