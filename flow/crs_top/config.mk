@@ -139,6 +139,8 @@ export HOLD_SLACK_MARGIN = 15
 # the lane that the strip holds (make register-latency LEVEL=crs_lane); the tree stage counts them
 # into the strip's mean arrival, from which flat timing takes the inputs' hold reference
 export BLOCK_REGISTER_LATENCY = crs_lane 6967 219.4 127.4
+# the tree stage delays the earlier lanes' clock pins with this cell until they meet the latest
+export BLOCK_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 # about 14,500 of the top's endpoints need hold buffers after the tree, mostly the queues' flop to
 # flop paths at FF; at the default cap of 20 % of the cells the tree stage stopped short and global
 # route added 7,264 more, on the scan outputs among others, where they cost up to 250 ps of setup

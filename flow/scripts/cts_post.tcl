@@ -56,6 +56,52 @@ read_sdc $::env(FLOW_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# hardened blocks against each other
+# the tree leaves the blocks' clock pins some 30 ps apart at SS, which adds in full to the skew
+# across the hierarchy; each earlier block gets BLOCK_CLOCK_DELAY_CELL buffers at its clock pin
+# until it lies within half a buffer of the latest block
+if {[info exists ::env(BLOCK_CLOCK_DELAY_CELL)]} {
+  set block_master [lindex $::env(BLOCK_REGISTER_LATENCY) 0]
+  set block_pins {}
+  foreach cell [get_cells -filter "ref_name == $block_master"] {
+    lappend block_pins [get_pins -of_objects $cell -filter "name == core_clk"]
+  }
+  set arrivals {}
+  foreach pin $block_pins {
+    lappend arrivals [list $pin [clock_pin_arrival $pin slow]]
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  set latest [lindex $arrivals end 1]
+  # the earliest block takes the first buffer, which measures the step that the others are held to
+  set step [expr {$latest - [lindex $arrivals 0 1]}]
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    set added 0
+    while {$latest - $arrival > $step / 2.0 && $added < 8} {
+      set term [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] findITerm core_clk]
+      lassign [$term getAvgXY] found x y
+      set buffer [insert_buffer -buffer_cell $::env(BLOCK_CLOCK_DELAY_CELL) -load_pins [list $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name block_clock_delay]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      set later [clock_pin_arrival $pin slow]
+      set step [expr {$later - $arrival}]
+      set arrival $later
+      incr added
+    }
+    puts [format "cts: %s %d delay buffers, %.1f ps before the latest block at SS" [get_full_name $pin] $added \
+      [expr {$latest - $arrival}]]
+  }
+}
+
 # strip's mean arrival
 # flat timing takes the inputs' reference from the mean over every register of the strip; a
 # hardened block's registers count as BLOCK_REGISTER_LATENCY (master, registers, mean latency at SS
@@ -64,24 +110,24 @@ if {[info exists ::env(BLOCK_REGISTER_LATENCY)]} {
   lassign $::env(BLOCK_REGISTER_LATENCY) block_master block_registers block_slow block_fast
   set block_latency [dict create slow $block_slow fast $block_fast]
   set reference [lindex [at_mean_arrival core_clk] end]
-  set sinks [::clock_arrival::sinks core_clk]
-  set blocks [get_cells -filter "ref_name == $block_master"]
+  set clock_pins [list $reference]
+  foreach cell [get_cells -filter "ref_name == $block_master"] {
+    lappend clock_pins [get_pins -of_objects $cell -filter "name == core_clk"]
+  }
+  set own 0
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} { incr own }
+  }
   set advance {}
   foreach corner {slow fast} {
-    set own [dict get $sinks $corner]
-    set total [tcl::mathop::+ {*}[dict values $own]]
-    set count [dict size $own]
-    foreach cell $blocks {
-      set pin [get_pins -of_objects $cell -filter "name == core_clk"]
-      with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
-      if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "cts: no core_clk arrival at [get_full_name $pin]"
-      }
-      set total [expr {$total + $block_registers * (($early + $late) / 2.0 + [dict get $block_latency $corner])}]
-      incr count $block_registers
+    set latencies [lmap pin $clock_pins { clock_pin_arrival $pin $corner }]
+    set total [expr {$own * [mean_clock_arrival core_clk $corner]}]
+    foreach latency [lrange $latencies 1 end] {
+      set total [expr {$total + $block_registers * ($latency + [dict get $block_latency $corner])}]
     }
+    set count [expr {$own + $block_registers * ([llength $latencies] - 1)}]
     set mean [expr {$total / $count}]
-    dict set advance $corner [expr {[dict get $own $reference] - $mean}]
+    dict set advance $corner [expr {[lindex $latencies 0] - $mean}]
     puts [format "cts: %s strip mean arrival %.1f ps over %d registers, %.1f ps before the reference %s" \
       $corner $mean $count [dict get $advance $corner] [get_full_name $reference]]
   }
