@@ -115,3 +115,6 @@ lane-12-chain-end,985a350+one memory a leaf,crs_lane,signoff_partial,18.1,0.0,11
 release-09-signoff,dbbcc17,crs_lane,signoff,81.2,0.0,13.3,n/a,0,4935.4,26423
 release-09-signoff,dbbcc17,crs_lane,eco_signoff,81.3,0.0,13.3,n/a,0,4936.0,26545
 release-09-signoff,dbbcc17,crs_top,signoff,109.1,0.0,11.8,n/a,0,13368.7,49340
+top-30-strip-reference,13f3bfc,crs_top,6_final,87.5,0.0,4.1,n/a,n/a,n/a,n/a
+top-31-margins,f717767+public mean procedure,crs_top,6_final,129.6,0.0,12.6,n/a,n/a,n/a,n/a
+top-32-lane-balance,cd1ece8,crs_top,6_final,101.4,0.0,10.8,40,n/a,n/a,n/a
