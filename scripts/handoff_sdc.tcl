@@ -82,7 +82,8 @@ if {$task eq "write"} {
   }
 
   # commands one by one
-  # the flow's switches take sign-off's values, at_mean_arrival its pin, and the helper goes
+  # the flow's switches and figures take sign-off's values, at_mean_arrival its pin, and the
+  # helper goes
   proc items {text} {
     set items {}
     set pending ""
@@ -144,6 +145,14 @@ if {$task eq "write"} {
           continue
         }
         lappend lines [handoff [body $taken]]
+        continue
+      }
+      if {$word eq "set" && [string match {*::env(*} $line]} {
+        while {[llength $lines] && [string index [string trimleft [lindex $lines end]] 0] eq "#"} {
+          set lines [lrange $lines 0 end-1]
+        }
+        if {![regexp {^\s*set\s+(\S+)\s+(.+)$} $line -> name value]} { leave "cannot resolve $line" }
+        lappend lines [list set $name [uplevel #0 [list subst $value]]]
         continue
       }
       if {[regexp {\[at_mean_arrival\s+(\S+?)\]} $line -> clock]} {
