@@ -4,8 +4,8 @@ Integration notes
 These notes are for the chip team that places two strips, one per PCIe Gen5 x16
 host port, between the host DMA block and the column encoder. The ports and
 their rules are in :doc:`interface`, and the strip's plan in
-:doc:`specification`. Figures are from the release run (``release-09-signoff``,
-commit ``dbbcc17``) unless a row names another run.
+:doc:`specification`. Figures are from the release run (``release-10-signoff``,
+commit ``cd1ece8``) unless a row names another run.
 
 Views
 -----
@@ -90,13 +90,19 @@ timing of the routed strip (``make skew``):
 ======  =============  ===========  ==========
 Corner  Earliest (ps)  Latest (ps)  Skew (ps)
 ======  =============  ===========  ==========
-SS      486.3          570.9        84.6
-TT      364.9          422.2        57.3
-FF      292.5          339.4        46.9
+SS      451.5          530.9        79.3
+TT      334.2          395.1        60.9
+FF      266.7          322.0        55.3
 ======  =============  ===========  ==========
 
-``ring_clk`` reaches the ring master's ring-side registers after 370 ps at SS, 292 ps at
-TT and 246 ps at FF on average (sign-off's clock arrival figures). The Liberty views carry these latencies in their arcs to and from the ports, so the
+Timed flat in the same way, with the port budgets counted from the register nearest the
+mean arrival of all these pins, the strip meets setup by 70.8 ps at SS and hold by
+12.8 ps at FF in both modes (``make flat-timing``). The hand-off constraints count the
+budgets from the strip's own registers, whose mean lies later; the inputs meet hold
+against both.
+
+``ring_clk`` reaches the ring master's ring-side registers after 337 ps at SS, 264 ps at
+TT and 221 ps at FF on average (sign-off's clock arrival figures). The Liberty views carry these latencies in their arcs to and from the ports, so the
 chip's tree needs no other allowance for them.
 
 Resets
@@ -113,7 +119,7 @@ cycles after ``core_rst_n`` rises. The two resets may be asserted and released i
 Power and drop
 --------------
 
-The workload's power at SS is 371.2 mW for the strip (50.2 mW in each lane,
+The workload's power at SS is 371.5 mW for the strip (50.2 mW in each lane,
 of which the SRAMs count 42.3 mW), from sign-off's power check. The SRAMs count 4 mW
 (256x128), 2.5 mW (256x64) and 1.5 mW (128x64), and since their views are typical only,
 power and drop are estimates.
@@ -131,7 +137,7 @@ the lanes' straps:
 Part                                Worst
 ==================================  ======
 Lane, by its own sign-off           0.45%
-Top mesh, by its own sign-off       0.62%
+Top mesh, by its own sign-off       0.50%
 ==================================  ======
 
 The package, the bumps and their pads lie in neither analysis and must fit in what is left.
@@ -163,8 +169,8 @@ Scan
 
 The strip has 33 scan chains, shifted at 100 MHz with ``scan_en`` and ``scan_mode``
 high. The scan inputs have 40% and the outputs 45% of the 10 ns shift period outside
-the strip; sign-off's shift mode meets them, with a worst setup slack of 0.42 ns at
-SS and a worst hold slack of 11.8 ps at FF over all paths of the mode.
+the strip; sign-off's shift mode meets them, with a worst setup slack of 0.55 ns at
+SS and a worst hold slack of 10.8 ps at FF over all paths of the mode.
 
 ==============  =========  ================  =========================================
 Bits            Clock      Flops             Chain

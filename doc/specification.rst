@@ -204,13 +204,16 @@ is at most 100 ps.
 The 100 ps are shared as follows. The partition's tree is built to 30 ps of skew
 among its own registers, and the top's tree to 30 ps among its registers and the
 partitions' clock pins, each balanced against the insertion delay that the
-partition's view gives. The other 40 ps cover the difference between the view's
-latency and the routed partition's, and the trunk's wire. The longest trunk branch
+partition's view gives. The tree leaves the partitions' clock pins up to about 35 ps
+apart at SS, so the tree stage then puts a clock buffer (about 24 ps at SS) at the pin
+of each partition that lies more than half a buffer before the latest, until it lies
+within half a buffer (run ``top-32-lane-balance``). The other 40 ps cover the difference
+between the view's latency and the routed partition's, and the trunk's wire. The longest trunk branch
 runs from the north center to lane 0's clock pin, about 494 um along the strip and
 70 um down, against 578 um in the first pass, whose strip measured 87.8 ps
-(``make skew``, run ``top-22-signoff``). The released strip measures 84.6 ps at SS,
-57.3 ps at TT and 46.9 ps at FF, and the clock pins within each lane spread over 51.2 ps at SS (run
-``release-09-signoff``).
+(``make skew``, run ``top-22-signoff``). The released strip measures 79.3 ps at SS,
+60.9 ps at TT and 55.3 ps at FF, and the clock pins within each lane spread over 51.2 ps at SS (run
+``release-10-signoff``).
 
 Before the tree is built, placement times every core clock sink at the routed tree's
 mean insertion delay, each clock gate's clock pin its median advance ahead of that,
@@ -218,7 +221,8 @@ each partition's clock pin at the top at its mean arrival there, and the ports a
 edges where the tree's port budgets will lie, about 25 to 70 ps to either side. An
 ideal clock has one latency for every corner loaded, so placement repairs setup with
 the SS values and sets the FF values while it repairs hold. The values are derived
-by ``make margins`` from the routed layouts of ``signoff-03-after-release``:
+by ``make margins`` from the routed layouts of ``signoff-03-after-release`` (partition)
+and ``top-30-strip-reference`` (top):
 
 .. list-table::
    :header-rows: 1
@@ -231,22 +235,30 @@ by ``make margins`` from the routed layouts of ``signoff-03-after-release``:
    * - Registers' mean insertion delay
      - 233 ps
      - 136 ps
-     - 602 ps
-     - 350 ps
+     - 668 ps
+     - 385 ps
    * - Clock gate advance
      - 87 ps
      - 49 ps
-     - 51 ps
-     - 33 ps
+     - 50 ps
+     - 29 ps
    * - Partition clock pins at the top
      -
      -
-     - 334 ps
-     - 200 ps
+     - 389 ps
+     - 230 ps
 
 With the SS values in both corners, a partition's outputs launched 118 ps early
 against the top's registers at FF, and the top's placement took 16,927 hold buffers
 instead of 11,617, some on its worst setup paths (run ``top-28-hold-latency``).
+
+Port budgets count from the register nearest the mean arrival of the level's
+registers. Flat timing of the strip takes that mean over the lanes' registers too,
+and where they arrive earlier than the top's own, that reference comes earlier than
+the one that the strip's own constraints find. The tree stage therefore computes the strip's mean, each lane counted as its clock pin's arrival plus
+its registers' mean latency (6,967 registers, 219.4 ps at SS and 127.4 ps at FF, ``make
+register-latency LEVEL=crs_lane``), and the flow repairs the hold of the core clock's
+inputs against it (run ``top-30-strip-reference``).
 
 Resets
 ------

@@ -40,16 +40,16 @@ crs_top,synth_cells,49218
 crs_top,timed_endpoints,89883
 crs_top,wire_length_um,1.32917e+06
 crs_top_ubin_overflow,bench_bytes_per_cycle,56
-crs_top_ubin_overflow,cell_area_um2,13368.7
+crs_top_ubin_overflow,cell_area_um2,13645.1
 crs_top_ubin_overflow,core_area_um2,160401
 crs_top_ubin_overflow,die_area_um2,161007
 crs_top_ubin_overflow,excepted_endpoints,352
 crs_top_ubin_overflow,exceptions,17
-crs_top_ubin_overflow,hold_slack_ns,0.011824
+crs_top_ubin_overflow,hold_slack_ns,0.010771
 crs_top_ubin_overflow,max_delays_ns,1
 crs_top_ubin_overflow,period_ns,1
-crs_top_ubin_overflow,power_mw,371.24
-crs_top_ubin_overflow,setup_slack_ns,0.109126
+crs_top_ubin_overflow,power_mw,371.518
+crs_top_ubin_overflow,setup_slack_ns,0.101349
 crs_top_ubin_overflow,synth_cells,49340
 crs_top_ubin_overflow,timed_endpoints,89903
-crs_top_ubin_overflow,wire_length_um,1.26604e+06
+crs_top_ubin_overflow,wire_length_um,1.26784e+06
