@@ -11,24 +11,20 @@ field walker, extractor, decimal converter and column writer around seven SRAMs.
 
 ![Routed strip](runs/top_routed.png)
 
-Release 1.5 is commit `597b5b1` (run `runs/release-09-signoff.rst`, whose layouts and
-sign-off ran on `dbbcc17`; the commits between change only the hand-off's make rules and
-scripts). Its strip is laid
-out anew over release 1.4's lane, with a framer that deals every record taken before a
-stop, completes a record that ends with its beat and closes a full fixed batch without
-waiting for the next beat, and puts together a record descriptor word spread by short
-beats. Its hand-off constraints now read alone in a standard STA. A clean clone, with the
-locked files beside it, rebuilt both levels and gave SIGNOFF PASS at `crs_lane`,
-`crs_lane_ubin_overflow` and `crs_top_ubin_overflow`, and `signoff run --release` passed on the changed lane (30 passed). On the strip,
-the first `--release` run failed only the four checks that read the synthesized netlist,
-which `make handoff`, running beside it, was writing again at the time (the same checks passed
-in the strip's sign-off run), and a second `--release` run of the strip, alone, passed (30
-passed). Two of the project's own
-targets are missed and stand in `signoff/pending`: the long-net correlation at both levels,
-and the strip's flat hold at FF on one record input (-1.16 ps). Since those scripts of `make
-signoff` fail, the design is **not signed off**. Release 1.4 was commit `7e81727`
-(`runs/release-08-signoff.rst`), release 1.3 commit `8d982e1`, release 1.2 `3ff73aa`, 1.1
-`fc77705` and 1.0 `bee1b96`.
+Release 1.6 is commit `17aa98c` (run `runs/release-10-signoff.rst`, whose layouts and
+sign-off ran on `cd1ece8`; the commits between change only run records and the hand-off
+constraint writer). Its strip
+is laid out anew from release 1.5's RTL over the same lane: the flow now repairs the strip's
+input hold against the mean clock arrival of all its registers, lanes included, as flat timing
+takes it, fits its per-layer wire values to the strip's own last extraction, derives its stage
+margins again and balances the lanes' clock pins after the tree. A clean clone, with the locked
+files beside it, rebuilt both levels and gave SIGNOFF PASS at `crs_lane`,
+`crs_lane_ubin_overflow` and `crs_top_ubin_overflow`, and `signoff run --release` passed on
+the changed lane and on the strip (30 passed each). One of the project's
+own targets is missed and stands in `signoff/pending`: the long-net correlation at both levels
+(89.05% and 86.66% against 95%). Since that script of `make signoff` fails, the design is **not
+signed off**. Release 1.5 was commit `597b5b1` (`runs/release-09-signoff.rst`), release 1.4
+`7e81727`, release 1.3 `8d982e1`, release 1.2 `3ff73aa`, 1.1 `fc77705` and 1.0 `bee1b96`.
 
 The RTL was frozen at commit `0da8fbc`. Three changes followed, each with its reason in its
 commit: the reset synchronizers' scan bypass as kept cells (`59ddaed`, from sign-off's
@@ -56,7 +52,7 @@ are in `eco/ubin_overflow/strip.mk`, which make no longer includes and which run
 
 ## Targets and results
 
-Figures are from the release run of release 1.5 (`runs/release-09-signoff.rst`), at SS with
+Figures are from the release run of release 1.6 (`runs/release-10-signoff.rst`), at SS with
 the extracted parasitics unless stated; the lane's are those of the lane with the ECO, and
 its stage slack is that of release 1.3's full layout, on which the ECO adds no stage. Paths
 that touch the SRAMs, and the power and drop, rest on the SRAMs' typical-only views and are
@@ -64,35 +60,36 @@ estimates.
 
 | Target | Limit | crs_lane | crs_top | State |
 |---|---|---|---|---|
-| Core clock 1.0 GHz, setup at SS | 0 ps | +81.3 ps | +109.1 ps | met |
-| Hold (FF) | 0 ps | +13.3 ps | +11.8 ps | met |
-| Flat hold of the strip (FF) | 0 ps | | -1.16 ps, `rec_tdata[9]` | pending |
-| Core skew through the hierarchy | 100 ps | | 84.6 ps (flat, SS) | met |
-| Static IR drop, per rail | 0.5% partition, 2.5% top | 0.35% / 0.45%, fed at the strip's stacks | 0.44% / 0.62% | met |
-| Stage slack against routed, worst 100 endpoints | 20 ps | -32.4 / 5.1 / 8.3 ps | -12.5 / -41.3 / -15.6 ps | met |
-| Long nets within 20% of extraction | 95% | 89.05% | 84.84% | pending |
-| Layer medians within 10% of extraction | 10% | worst -3.6% | worst 6.8% | met |
-| SLVT share | 25% | 4.59% | 4.79% | met |
+| Core clock 1.0 GHz, setup at SS | 0 ps | +81.3 ps | +101.3 ps | met |
+| Hold (FF) | 0 ps | +13.3 ps | +10.8 ps | met |
+| Flat timing of the strip, setup (SS) and hold (FF) | 0 ps | | +70.81 ps, +12.84 ps | met |
+| Core skew through the hierarchy | 100 ps | | 79.3 ps (flat, SS) | met |
+| Static IR drop, per rail | 0.5% partition, 2.5% top | 0.35% / 0.45%, fed at the strip's stacks | 0.49% / 0.50% | met |
+| Stage slack against routed, worst 100 endpoints | 20 ps | -32.4 / 5.1 / 8.3 ps | -1.4 / -34.4 / -11.6 ps | met |
+| Long nets within 20% of extraction | 95% | 89.05% | 86.66% | pending |
+| Layer medians within 10% of extraction | 10% | worst -3.6% | worst +1.2% | met |
+| SLVT share | 25% | 4.59% | 5.90% | met |
 | Partition utilization, top channels | 52%, 12 um | 49.09% | 11.904 um | met |
 | Throughput, workload | 55.1 bytes per cycle | | 56.00 | met |
-| Sign-off | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` (second run) | met |
+| Sign-off | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | met |
 
-Release 1.4 against release 1.5, the lane being the same layout:
+Release 1.5 against release 1.6, the lane and the RTL being the same:
 
-| Figure | Top, 1.4 | Top, 1.5 |
+| Figure | Top, 1.5 | Top, 1.6 |
 |---|---|---|
-| Setup at SS | +134.3 ps | +109.1 ps |
-| Hold at FF | +12.3 ps | +11.8 ps |
-| Flat setup (SS), flat hold (FF) | +70.8 ps, +2.53 ps | +70.81 ps, -1.16 ps |
-| Core skew at SS | 70.3 ps | 84.6 ps |
-| Cell area | 13,484.8 um² | 13,368.7 um² |
-| Power at SS, lanes included | 370.63 mW | 371.24 mW |
-| Long nets within 20% | 85.85% | 84.84% |
-| 1,024-byte records | 49.10 bytes per cycle | 51.20 bytes per cycle |
+| Setup at SS | +109.1 ps | +101.3 ps |
+| Hold at FF | +11.8 ps | +10.8 ps |
+| Flat setup (SS), flat hold (FF) | +70.81 ps, -1.16 ps | +70.81 ps, +12.84 ps |
+| Core skew at SS | 84.6 ps | 79.3 ps |
+| Cell area | 13,368.7 um² | 13,645.1 um² |
+| Power at SS, lanes included | 371.24 mW | 371.52 mW |
+| Long nets within 20% | 84.84% | 86.66% |
 
 Open items stand in `signoff/pending`. The stage margins and placement latencies are
 derived from the routed layout (`make margins`, `runs/margins-01-derived.rst`), and placement
-repairs hold at the tree's FF latencies (`runs/top-28-hold-latency.rst`). The lane is fed
+repairs hold at the tree's FF latencies (`runs/top-28-hold-latency.rst`). The strip's tree
+stage balances the lanes' clock pins and holds the inputs against the strip's mean arrival
+(`runs/top-32-lane-balance.rst`, `runs/top-30-strip-reference.rst`). The lane is fed
 where the strip feeds it (`runs/lane-10-feeds.rst`).
 
 ## Use
@@ -110,6 +107,7 @@ where the strip feeds it (`runs/lane-10-feeds.rst`).
 | `make measure LEVEL=...` | Utilization, channels, SLVT share and stage slack against routed |
 | `make rc-derive`, `make rc-correlation`, `make rc-split` | Per-layer RC fitted to extraction, the global-route estimate against it, and its misses split by cause |
 | `make flat-timing`, `make skew` | Flat timing of the strip in both modes and three corners, and core skew across the hierarchy |
+| `make register-latency LEVEL=crs_lane` | The lane's registers and their mean clock latency at SS and FF on the layout that the strip holds, which `flow/crs_top/config.mk` gives the strip's tree stage |
 | `make margins LEVEL=... MARGINS_RUN=...` | Stage margins, placement latencies and port skews derived from the level's routed layout and its stage slack, written to `flow/LEVEL/margins.mk` |
 | `make memory-pads-check` | The M4 that the lane's GDS draws over its memories, held to the memories' pins, which the top's DRC does not draw |
 | `make feeds-check` | The lane's sign-off feed points against the strip's mesh and the lane's straps (`scripts/lane_feeds.py`) |
