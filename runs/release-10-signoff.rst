@@ -113,4 +113,4 @@ Not checked or still open
   clock pins by 28 ps at SS; core skew has 20.7 ps of its 100 ps left.
 - ``signoff run --release`` was not run on release 1.3's lane, whose layout is byte for byte that
   of release 1.5 and passed there.
-- Where the 1,233 hold buffers added over release 1.5 stand was not counted.
+- Where the 1,325 hold buffers added over release 1.5 stand was not counted.
